@@ -217,7 +217,7 @@ Every cell sent is answered with ack (it won) or nack (it lost). An acknowledged
 Egress summary
 ~~~~~~~~~~~~~~
 
-For each output that took a cell in slot ``n``, ``egr_valid`` = 1 in cycle ``c4`` with the cell's ``egr_src_port``, ``egr_class``, ``egr_resend`` (1 if the cell had been nacked before) and ``egr_seq``. The cell number counts the dequeue requests of each VOQ of each port, from 0 after reset, modulo 64. At most ``RETRY_ENTRIES + STAGING_CELLS`` (27) cells of one port are between dequeue and delivery, so the egress reorder buffer can put each VOQ's cells back in order from the number alone.
+For each output that took a cell in slot ``n``, ``egr_valid`` = 1 in cycle ``c4`` with the cell's ``egr_src_port``, ``egr_class``, ``egr_resend`` (1 if the cell had been nacked before) and ``egr_seq``. The cell number counts the dequeue requests of each VOQ of each port, from 0 after reset, modulo 64. At most ``RETRY_ENTRIES + STAGING_CELLS`` cells of one port (23 at the planned 20 entries, 27 at the largest 24) are between dequeue and delivery, so the egress reorder buffer can put each VOQ's cells back in order from the number alone.
 
 Lookahead matcher
 ~~~~~~~~~~~~~~~~~
@@ -312,7 +312,7 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously and released through a synchronizer. Two more register stages after the synchronizer make its assertion synchronous too. The AXI ready outputs fall first, at the next ``axi_aclk`` edge. The switching logic enters reset four ``clk`` cycles later, after the last AXI handshake that can still have been made, and every partition enters reset in the same cycle. From then on every ingress ready output is 0 and no dequeue request, crossbar beat, crossbar select or egress summary is valid. Cells in flight are lost, so the ingress buffer, the crossbar and the egress reorder buffer are reset with the block.
+``rst_n`` is asserted asynchronously and released through a synchronizer. Two more register stages after the synchronizer make its assertion synchronous too. The AXI ready outputs fall first, at the first ``axi_aclk`` edge after the synchronized request, which is at most two ``clk`` cycles after it. The switching logic enters reset four ``clk`` cycles after the synchronized request, so after the last AXI handshake that can still have been made, and every partition enters reset in the same cycle. From then on every ingress ready output is 0 and no dequeue request, crossbar beat, crossbar select or egress summary is valid. Cells in flight are lost, so the ingress buffer, the crossbar and the egress reorder buffer are reset with the block.
 
 After release each port clears its VOQ memory in 64 cycles. Until that ends, ``ing_cell_ready``, ``ing_enq_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay 0. A transfer that the AXI interface accepted before the core reset and had not answered completes with SLVERR (``0b10``) and read data 0, and a write that had not been applied is not applied. Register values return to their reset values.
 
@@ -341,6 +341,11 @@ The partition ``xbs_port_group`` has the block's ``ing_`` ports and its ``xbar_b
      - width per port
      - cycle of slot ``n``
      - meaning
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, on the north edge
    * - ``rst_n``
      - in
      - 1
