@@ -1,0 +1,3 @@
+[files]
+def = "build/xbs_top/narrow/final.def"
+gds = "build/xbs_top/narrow/final.gds"
