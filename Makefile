@@ -1,0 +1,128 @@
+THREADS ?= 8
+BUILD ?= build
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+.PHONY: all synth-pg floorplan-pg pdn-pg scan-pg global-place-pg place-pg picture-pg clean-pg FORCE
+all: place-pg
+
+# slow corner libraries, lvt first since it gives the flops and clock buffers
+VT_MAIN := LVT
+VT_REPAIR := SLVT
+slow_libs = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
+  SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz)
+
+MACROS := fakeram7_128x64 fakeregfile_64x64
+MACRO_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
+MACRO_LEFS := $(addprefix $(LEF_DIR)/,$(addsuffix .lef,$(MACROS)))
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+cell_lef = $(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_1x_220121a.lef
+
+# DFFHQx4 has no scan twin, and the asynchronous flop none at all; scan flops
+# come in after the floorplan
+DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
+DONT_USE_SYNTH := $(DONT_USE_LAYOUT) SDF*
+
+# content stamps: a stage runs again only when the text of its inputs, its
+# settings or the tool versions change, never for a newer date alone
+define stamp
+$(shell mkdir -p $(@D))$(file >$@.new,$(2))
+@sha256sum $(1) >> $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# sources in the order that a design file lists them
+design_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(wildcard $(pattern)))
+
+# constraints source the sign-off helpers for their port budgets
+SDC_HELPER_DIR := /opt/signoff
+
+include tools/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+-include tools/xcheck.mk
+
+# port group partition
+PG := xbs_port_group
+PG_DIR := $(BUILD)/$(PG)
+PG_SDC := constraints/$(PG).sdc
+PG_RTL := $(call design_files,designs/$(PG).json)
+PG_SETTINGS := flow/settings/$(PG).tcl
+
+PG_SYNTH_LIBS := $(call slow_libs,$(VT_MAIN)) $(MACRO_LIBS)
+PG_SYNTH_LEFS := $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(MACRO_LEFS)
+PG_LIBS := $(call slow_libs,$(VT_MAIN)) $(call slow_libs,$(VT_REPAIR)) $(MACRO_LIBS)
+PG_LEFS := $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(call cell_lef,$(VT_REPAIR)) $(MACRO_LEFS)
+
+PG_NETLIST := $(PG_DIR)/synth.v
+PG_STAGES := 1_floorplan 2_pdn 3_scan_replace 4_global_place 5_detail_place
+
+synth-pg: $(PG_NETLIST)
+floorplan-pg: $(PG_DIR)/1_floorplan.odb
+pdn-pg: $(PG_DIR)/2_pdn.odb
+scan-pg: $(PG_DIR)/3_scan_replace.odb
+global-place-pg: $(PG_DIR)/4_global_place.odb
+place-pg: $(PG_DIR)/5_detail_place.odb
+picture-pg: $(PG_DIR)/place.png
+
+$(PG_DIR)/synth.stamp: FORCE
+	$(call stamp,$(PG_RTL) $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl tools/synth.tcl,$(SYNTH_VERSION) $(PG) $(PG_RTL) $(PG_SYNTH_LIBS) $(PG_SYNTH_LEFS) $(DONT_USE_SYNTH) $(SYNTH_EFFORT))
+
+$(PG_NETLIST): export DESIGN := $(PG)
+$(PG_NETLIST): export SYNTH_DIR := $(PG_DIR)/synth
+$(PG_NETLIST): export RTL_FILES := $(PG_RTL)
+$(PG_NETLIST): export SDC_FILE := $(PG_SDC)
+$(PG_NETLIST): export SDC_HELPER_DIR := $(SDC_HELPER_DIR)
+$(PG_NETLIST): export NETLIST := $(PG_NETLIST)
+$(PG_NETLIST): export LIB_FILES := $(PG_SYNTH_LIBS)
+$(PG_NETLIST): export LEF_FILES := $(PG_SYNTH_LEFS)
+$(PG_NETLIST): export DONT_USE_CELLS := $(DONT_USE_SYNTH)
+$(PG_NETLIST): export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(PG_NETLIST): export THREADS := $(THREADS)
+$(PG_NETLIST): $(PG_DIR)/synth.stamp
+	@mkdir -p $(PG_DIR)/logs $(SYNTH_DIR)
+	$(call run_synth,$(PG_DIR)/logs/synth.log)
+
+# every stage reads the database of the one before and writes its own
+PG_DBS := $(addprefix $(PG_DIR)/,$(addsuffix .odb,$(PG_STAGES)))
+pg_prev_1_floorplan := $(PG_NETLIST)
+pg_prev_2_pdn := $(PG_DIR)/1_floorplan.odb
+pg_prev_3_scan_replace := $(PG_DIR)/2_pdn.odb
+pg_prev_4_global_place := $(PG_DIR)/3_scan_replace.odb
+pg_prev_5_detail_place := $(PG_DIR)/4_global_place.odb
+pg_script_1_floorplan := flow/floorplan.tcl
+pg_script_2_pdn := flow/pdn.tcl
+pg_script_3_scan_replace := flow/scan_replace.tcl
+pg_script_4_global_place := flow/global_place.tcl
+pg_script_5_detail_place := flow/detail_place.tcl
+
+$(PG_DBS): export DESIGN := $(PG)
+$(PG_DBS): export BUILD_DIR := $(PG_DIR)
+$(PG_DBS): export SETTINGS := $(PG_SETTINGS)
+$(PG_DBS): export NETLIST := $(PG_NETLIST)
+$(PG_DBS): export SDC_FILE := $(PG_SDC)
+$(PG_DBS): export LIB_FILES := $(PG_LIBS)
+$(PG_DBS): export LEF_FILES := $(PG_LEFS)
+$(PG_DBS): export DONT_USE_CELLS := $(DONT_USE_LAYOUT)
+$(PG_DBS): export PLATFORM_DIR := $(PLATFORM_DIR)
+$(PG_DBS): export THREADS := $(THREADS)
+
+.SECONDARY:
+.SECONDEXPANSION:
+$(PG_DIR)/%.stamp: FORCE | $$(pg_prev_$$*)
+	$(call stamp,$(pg_prev_$*) $(pg_script_$*) flow/common.tcl $(PG_SETTINGS) $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(PG) $(PG_LIBS) $(PG_LEFS) $(DONT_USE_LAYOUT))
+
+$(PG_DIR)/%.odb: $(PG_DIR)/%.stamp
+	@mkdir -p $(PG_DIR)/logs $(PG_DIR)/reports
+	$(call run_router,$(pg_script_$*),$(PG_DIR)/logs/$*.log)
+
+# layout picture, drawn by OpenROAD from the DEF
+$(PG_DIR)/place.png: $(PG_DIR)/5_detail_place.odb flow/picture.tcl
+	DEF_FILE=$(PG_DIR)/5_detail_place.def LEF_FILES="$(PG_LEFS)" IMAGE=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PG_DIR)/logs/picture.log 2>&1
+
+clean-pg:
+	rm -rf $(PG_DIR)
