@@ -9,8 +9,9 @@ package xbs_pkg;
   localparam int BEATS = 4;
   localparam int BEAT_BITS = 128;
 
-  // retry entries per port, accepted range 6 to 24
-  localparam int RETRY_ENTRIES = 20;
+  // retry entries per port, accepted range 6 to 24; 13 brings a partition
+  // nearest its planned 34,000 cells at synthesis
+  localparam int RETRY_ENTRIES = 13;
   localparam int ENTRY_BITS = 5;
   localparam int CELL_SLOTS = 32;
 

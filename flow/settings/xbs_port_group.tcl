@@ -1,8 +1,8 @@
 # floorplan
-# 60% with the SRAMs once the tree and repair have added 15% to the cells of
-# the scan netlist
+# 60% with the SRAMs once the tree and repair have added 10% to the cells of
+# the scan netlist at 13 retry entries
 set die_width 85.0
-set die_height 263.52
+set die_height 240.0
 set core_margin 1.08
 set site asap7sc7p5t
 set routing_layers M2-M6
