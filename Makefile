@@ -5,7 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-.PHONY: all synth-pg floorplan-pg pdn-pg scan-pg global-place-pg place-pg picture-pg clean-pg FORCE
+.PHONY: all synth-pg floorplan-pg pdn-pg scan-pg global-place-pg place-pg picture-pg views-pg clean-pg FORCE
 all: place-pg
 
 # slow corner libraries, lvt first since it gives the flops and clock buffers
@@ -14,6 +14,9 @@ VT_REPAIR := SLVT
 slow_libs = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
   AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
   SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz)
+corner_libs = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz \
+  SEQ_$(1)_$(2)_nldm_220123.lib SIMPLE_$(1)_$(2)_nldm_211120.lib.gz)
 
 MACROS := fakeram7_128x64 fakeregfile_64x64
 MACRO_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
@@ -44,6 +47,7 @@ include tools/flow.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tools/xcheck.mk
+include tools/top.mk
 
 # port group partition
 PG := xbs_port_group
@@ -123,6 +127,28 @@ $(PG_DIR)/%.odb: $(PG_DIR)/%.stamp
 $(PG_DIR)/place.png: $(PG_DIR)/5_detail_place.odb flow/picture.tcl
 	DEF_FILE=$(PG_DIR)/5_detail_place.def LEF_FILES="$(PG_LEFS)" IMAGE=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PG_DIR)/logs/picture.log 2>&1
+
+# views for the top: abstract and one timing view a corner, each corner in a
+# session of its own so that the fast view keeps its own clock-to-output
+PG_VIEW_SOURCE ?= $(PG_DIR)/5_detail_place.odb
+PG_CORNERS := SS TT FF
+PG_VIEWS := $(addprefix $(PG_DIR)/$(PG)_,$(addsuffix .lib,$(PG_CORNERS)))
+views-pg: $(PG_VIEWS) $(PG_DIR)/$(PG).lef
+
+$(PG_DIR)/views_%.stamp: FORCE | $(PG_VIEW_SOURCE)
+	$(call stamp,$(PG_VIEW_SOURCE) flow/views.tcl $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(PG) $*)
+
+$(PG_DIR)/$(PG)_%.lib: export DESIGN := $(PG)
+$(PG_DIR)/$(PG)_%.lib: export SDC_FILE := $(PG_SDC)
+$(PG_DIR)/$(PG)_%.lib: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(PG_DIR)/$(PG)_%.lib: export VIEW_SOURCE := $(PG_VIEW_SOURCE)
+$(PG_DIR)/$(PG)_%.lib: export VIEW_LEF := $(PG_DIR)/$(PG).lef
+$(PG_DIR)/$(PG)_%.lib: $(PG_DIR)/views_%.stamp
+	@mkdir -p $(PG_DIR)/logs
+	CORNER=$* VIEW_LIB=$@ LIB_FILES="$(call corner_libs,$(VT_MAIN),$*) $(call corner_libs,$(VT_REPAIR),$*) $(MACRO_LIBS)" \
+	  $(call run_router,flow/views.tcl,$(PG_DIR)/logs/views_$*.log)
+
+$(PG_DIR)/$(PG).lef: $(PG_DIR)/$(PG)_SS.lib
 
 clean-pg:
 	rm -rf $(PG_DIR)
