@@ -1,0 +1,65 @@
+# outline: base, or narrow once the east neighbour takes its strip
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+set die_widths {base 784.0 narrow 744.0}
+set die_width [dict get $die_widths $outline]
+set narrow_width [dict get $die_widths narrow]
+set core_margin 1.08
+set site asap7sc7p5t
+set routing_layers M2-M7
+set clock_layers M4-M7
+
+# partitions
+# x0 and the pitch are multiples of 0.144 um and y one of 0.192 um, so that the
+# partitions' M3 to M6 tracks fall on the top's own
+set partition_master xbs_port_group
+set partition_count 8
+set partition_x0 12.096
+set partition_pitch 91.008
+set partition_y 4.032
+
+# north band; the outline's height is the partition's plus these
+set band_height 47.0
+set band_gap 1.08
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# M7 tracks kept free for the chip's through-routes, 16 in every 48
+set reserve_layer M7
+set reserve_period 3.072
+set reserve_width 0.992
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set east_layers {M4 M6}
+set pin_step 0.192
+set east_step 0.096
+set north_center 373.0
+
+# power grid; pdngen counts offsets from the core's corner, and these put the
+# M7 straps, and the band's M5 straps under them, midway between two stripes
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5_width 0.12
+set strap_m5_spacing 6.024
+set strap_m5_offset 0.908
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 10.8
+set strap_m6_offset 2.0
+set strap_m7_width 0.544
+set strap_m7_spacing 5.6
+set strap_m7_pitch 12.288
+set strap_m7_offset 0.696
+set strap_mesh_width 1.6
+set strap_mesh_spacing 10.9
+set strap_mesh_pitch 25.0
+set strap_mesh_offset 5.0
+set cut_pitch_m6_m7 0.08
+set cut_pitch_m8_m9 0.114
+
+# placement
+set egress_registers u_egress_out.*
+set egress_width 40.0
+set place_density 0.30
+set setup_margin 0
