@@ -1,0 +1,41 @@
+set top $::env(DESIGN)
+set out $::env(SYNTH_DIR)
+file mkdir $out
+set_thread_count $::env(THREADS)
+
+# libraries, the partition's timing view last since the first sets the units
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# the partition stays an instance of its hardened view
+foreach module $::env(BLACKBOX_MODULES) {
+  read_rtl -blackbox $module
+}
+read_rtl -top $top {*}$::env(RTL_FILES)
+
+# registers stay as written, for the rtl check and scan
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set_tie_cells -per_port
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
+
+# the divider's clock gate and the others stay, also those held open
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates] > 0} {
+  set_dont_touch $gates
+}
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+report_results > $out/results.rpt
+report_checks -path_count 20 > $out/timing.rpt
+report_cell_usage -flat > $out/cells.rpt
+write_netlist -flat $::env(NETLIST)
+write_cell_counts -netlist $::env(NETLIST) -top $top -macro_lib [lindex $::env(LIB_FILES) end] $out/cell_counts.rpt

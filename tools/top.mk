@@ -1,0 +1,88 @@
+.PHONY: synth-top floorplan-top pdn-top global-place-top place-top picture-top clean-top
+
+# top level; OUTLINE=narrow lays the same netlist out in the narrow outline
+TOP := xbs_top
+OUTLINE ?= base
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_LAYOUT_DIR := $(TOP_DIR)$(if $(filter narrow,$(OUTLINE)),/narrow)
+TOP_SDC := constraints/$(TOP).sdc
+TOP_RTL := $(call design_files,designs/$(TOP).json)
+TOP_SETTINGS := flow/settings/$(TOP).tcl
+
+# the partition as a hardened block: its abstract and its slow corner view
+TOP_PG_LEF ?= $(PG_DIR)/$(PG).lef
+TOP_PG_LIB ?= $(PG_DIR)/$(PG)_SS.lib
+
+TOP_SYNTH_LIBS := $(call slow_libs,$(VT_MAIN)) $(TOP_PG_LIB)
+TOP_SYNTH_LEFS := $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(TOP_PG_LEF)
+TOP_LIBS := $(call slow_libs,$(VT_MAIN)) $(call slow_libs,$(VT_REPAIR)) $(TOP_PG_LIB)
+TOP_LEFS := $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(call cell_lef,$(VT_REPAIR)) $(TOP_PG_LEF)
+
+# the reset synchronizers hold the top's only flops with an asynchronous clear
+TOP_DONT_USE_SYNTH := $(filter-out DFFASRHQN*,$(DONT_USE_SYNTH))
+TOP_DONT_USE_LAYOUT := $(filter-out DFFASRHQN*,$(DONT_USE_LAYOUT))
+
+TOP_NETLIST := $(TOP_DIR)/synth.v
+TOP_STAGES := 1_floorplan 2_pdn 3_global_place 4_detail_place
+
+synth-top: $(TOP_NETLIST)
+floorplan-top: $(TOP_LAYOUT_DIR)/1_floorplan.odb
+pdn-top: $(TOP_LAYOUT_DIR)/2_pdn.odb
+global-place-top: $(TOP_LAYOUT_DIR)/3_global_place.odb
+place-top: $(TOP_LAYOUT_DIR)/4_detail_place.odb
+picture-top: $(TOP_LAYOUT_DIR)/place.png
+
+$(TOP_DIR)/synth.stamp: FORCE $(TOP_PG_LIB) $(TOP_PG_LEF)
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(TOP_PG_LIB) $(TOP_PG_LEF) tools/synth_top.tcl,$(SYNTH_VERSION) $(TOP) $(TOP_RTL) $(TOP_SYNTH_LIBS) $(TOP_SYNTH_LEFS) $(TOP_DONT_USE_SYNTH) $(SYNTH_EFFORT))
+
+$(TOP_NETLIST): export DESIGN := $(TOP)
+$(TOP_NETLIST): export SYNTH_DIR := $(TOP_DIR)/synth
+$(TOP_NETLIST): export RTL_FILES := $(TOP_RTL)
+$(TOP_NETLIST): export BLACKBOX_MODULES := $(PG)
+$(TOP_NETLIST): export SDC_FILE := $(TOP_SDC)
+$(TOP_NETLIST): export SDC_HELPER_DIR := $(SDC_HELPER_DIR)
+$(TOP_NETLIST): export NETLIST := $(TOP_NETLIST)
+$(TOP_NETLIST): export LIB_FILES := $(TOP_SYNTH_LIBS)
+$(TOP_NETLIST): export LEF_FILES := $(TOP_SYNTH_LEFS)
+$(TOP_NETLIST): export DONT_USE_CELLS := $(TOP_DONT_USE_SYNTH)
+$(TOP_NETLIST): export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(TOP_NETLIST): export THREADS := $(THREADS)
+$(TOP_NETLIST): $(TOP_DIR)/synth.stamp
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/synth
+	gatesyn --run-record $(TOP_DIR)/synth/run.json tools/synth_top.tcl > $(TOP_DIR)/logs/synth.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/logs/synth.log; exit 1; }
+
+top_prev_1_floorplan := $(TOP_NETLIST)
+top_prev_2_pdn := $(TOP_LAYOUT_DIR)/1_floorplan.odb
+top_prev_3_global_place := $(TOP_LAYOUT_DIR)/2_pdn.odb
+top_prev_4_detail_place := $(TOP_LAYOUT_DIR)/3_global_place.odb
+top_script = flow/$(TOP)_$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
+top_outputs := $(addprefix $(TOP_LAYOUT_DIR)/,$(addsuffix .odb,$(TOP_STAGES)))
+
+$(top_outputs): export DESIGN := $(TOP)
+$(top_outputs): export OUTLINE := $(OUTLINE)
+$(top_outputs): export BUILD_DIR := $(TOP_LAYOUT_DIR)
+$(top_outputs): export SETTINGS := $(TOP_SETTINGS)
+$(top_outputs): export NETLIST := $(TOP_NETLIST)
+$(top_outputs): export SDC_FILE := $(TOP_SDC)
+$(top_outputs): export LIB_FILES := $(TOP_LIBS)
+$(top_outputs): export LEF_FILES := $(TOP_LEFS)
+$(top_outputs): export DONT_USE_CELLS := $(TOP_DONT_USE_LAYOUT)
+$(top_outputs): export PLATFORM_DIR := $(PLATFORM_DIR)
+$(top_outputs): export THREADS := $(THREADS)
+
+.SECONDARY:
+.SECONDEXPANSION:
+$(TOP_LAYOUT_DIR)/%.stamp: FORCE $$(top_prev_$$*)
+	$(call stamp,$(top_prev_$*) $(call top_script,$*) flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(TOP_PG_LIB) $(TOP_PG_LEF),$(ROUTER_VERSION) $(TOP) $(OUTLINE) $(TOP_LIBS) $(TOP_LEFS) $(TOP_DONT_USE_LAYOUT))
+
+$(TOP_LAYOUT_DIR)/%.odb: $(TOP_LAYOUT_DIR)/%.stamp $$(top_prev_$$*)
+	@mkdir -p $(TOP_LAYOUT_DIR)/logs $(TOP_LAYOUT_DIR)/reports
+	$(call run_router,$(call top_script,$*),$(TOP_LAYOUT_DIR)/logs/$*.log)
+
+$(TOP_LAYOUT_DIR)/place.png: $(TOP_LAYOUT_DIR)/4_detail_place.odb flow/xbs_top_picture.tcl
+	DEF_FILE=$(TOP_LAYOUT_DIR)/4_detail_place.def LEF_FILES="$(TOP_LEFS)" IMAGE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/xbs_top_picture.tcl > $(TOP_LAYOUT_DIR)/logs/picture.log 2>&1
+
+clean-top:
+	rm -rf $(TOP_DIR)
