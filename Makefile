@@ -47,7 +47,6 @@ include tools/flow.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tools/xcheck.mk
-include tools/top.mk
 
 # port group partition
 PG := xbs_port_group
@@ -152,3 +151,6 @@ $(PG_DIR)/$(PG).lef: $(PG_DIR)/$(PG)_SS.lib
 
 clean-pg:
 	rm -rf $(PG_DIR)
+
+# top level, after the partition whose views it reads
+include tools/top.mk
