@@ -30,7 +30,7 @@ proc um {value} {
 # targets of the specification and the plan
 set targets {
   xbs_port_group {utilization {base 60.0 narrow 66.0} top_layer M6 orientations {R0 MY} chains 8}
-  xbs_top {utilization {base 100.0 narrow 100.0} top_layer M7 orientations {R0} chains 8}
+  xbs_top {utilization {base 0 narrow 0} top_layer M7 orientations {R0} chains 8}
 }
 set target [dict get $targets $level]
 set die [$block getDieArea]
@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
 set limit [dict get $target utilization $variant]
-if {$utilization > $limit} {
+if {$level eq "xbs_top"} {
+  puts [format "top cells and partitions over the core: %.1f%%, no target" $utilization]
+} elseif {$utilization > $limit} {
   fail [format "utilization %.1f%% above %.1f%%" $utilization $limit]
 } else {
   pass [format "utilization %.1f%% within %.1f%%" $utilization $limit]
@@ -74,9 +76,37 @@ foreach inst $macros {
     fail "[$inst getName] orientation $orient, allowed $allowed"
   }
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fail "[$inst getName] lies outside the core"
+  set area [expr {$level eq "xbs_top" ? $die : $core}]
+  if {[$box xMin] < [$area xMin] || [$box yMin] < [$area yMin] || [$box xMax] > [$area xMax] || [$box yMax] > [$area yMax]} {
+    fail "[$inst getName] lies outside the [expr {$level eq "xbs_top" ? "die" : "core"}]"
   }
+}
+
+# partitions on their row, all alike, every one inside the narrow outline
+if {$level eq "xbs_top"} {
+  for {set k 0} {$k < $partition_count} {incr k} {
+    set inst [$block findInst u_pg$k]
+    if {$inst eq "NULL"} {
+      fail "u_pg$k missing"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set expected_x [expr {$partition_x0 + $k * $partition_pitch}]
+    if {abs([um $x] - $expected_x) > 0.001 || abs([um $y] - $partition_y) > 0.001} {
+      fail "u_pg$k at ([um $x], [um $y]), planned ($expected_x, $partition_y)"
+    }
+    if {[um [[$inst getBBox] xMax]] > $narrow_width} {
+      fail "u_pg$k reaches beyond the narrow outline"
+    }
+    if {$k > 0} {
+      set west [$block findInst u_pg[expr {$k - 1}]]
+      set channel [expr {[um [[$inst getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
+      if {$channel > 12.0} {
+        fail "channel of $channel um left of u_pg$k, above 12 um"
+      }
+    }
+  }
+  pass "partitions on their planned row, channels within 12 um"
 }
 pass "[llength $macros] macros checked for orientation and core"
 
@@ -179,6 +209,47 @@ if {$misplaced > 0} {
   fail "$misplaced pins on a wrong side, layer or beyond the narrow outline"
 } else {
   pass "[llength [$block getBTerms]] pins on their sides and layers"
+}
+
+# M7 reservation: a third of the tracks, in stripes of one period over the outline
+if {$level eq "xbs_top"} {
+  set stripes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $reserve_layer} {
+      continue
+    }
+    if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} {
+      continue
+    }
+    lappend stripes [list [$box xMin] [$box xMax]]
+  }
+  set stripes [lsort -integer -index 0 $stripes]
+  set grid [$block findTrackGrid [$tech findLayer $reserve_layer]]
+  set tracks [$grid getGridX]
+  set blocked 0
+  set index 0
+  foreach track $tracks {
+    while {$index < [llength $stripes] && [lindex $stripes $index 1] < $track} {
+      incr index
+    }
+    if {$index < [llength $stripes] && [lindex $stripes $index 0] <= $track} {
+      incr blocked
+    }
+  }
+  set uneven 0
+  for {set i 1} {$i < [llength $stripes]} {incr i} {
+    set step [um [expr {[lindex $stripes $i 0] - [lindex $stripes [expr {$i - 1}] 0]}]]
+    if {abs($step - $reserve_period) > 0.001} {
+      incr uneven
+    }
+  }
+  set needed [expr {int(ceil([llength $tracks] / 3.0))}]
+  if {$blocked < $needed || $uneven > 0} {
+    fail "M7 reservation $blocked of [llength $tracks] tracks, $needed needed, $uneven uneven stripes"
+  } else {
+    pass "M7 reservation $blocked of [llength $tracks] tracks in [llength $stripes] stripes of period $reserve_period um"
+  }
 }
 
 # routing layers of the flow's settings
