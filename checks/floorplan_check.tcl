@@ -283,6 +283,23 @@ proc next_stage {start chain depth} {
         if {$pin eq "SI" || ([$master isBlock] && $pin eq "scan_in\[$chain\]")} {
           return [list inst [$iterm getInst]]
         }
+        # a reset synchronizer flop has no scan twin and takes the chain on D
+        # through its own multiplexer
+        if {$pin eq "D" && [string match DFFASR* [$master getName]]} {
+          return [list inst [$iterm getInst]]
+        }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isSequential] && ![$master isBlock]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+              continue
+            }
+            foreach load [[$out getNet] getITerms] {
+              if {[[$load getMTerm] getName] eq "D" && [string match DFFASR* [[[$load getInst] getMaster] getName]]} {
+                return [list inst [$load getInst]]
+              }
+            }
+          }
+        }
         if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
           foreach out [[$iterm getInst] getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $visited [[$out getNet] getName]]} {
