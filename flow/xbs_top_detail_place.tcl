@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_stage 3_global_place
+source flow/xbs_top_scan_chains.tcl
+load_stage 4_global_place
 
 detailed_placement
 estimate_parasitics -placement
@@ -8,7 +9,8 @@ detailed_placement
 improve_placement
 check_placement -verbose
 connect_supplies
+trace_scan_chains
 
 estimate_parasitics -placement
-report_stage 4_detail_place
-save_stage 4_detail_place
+report_stage 5_detail_place
+save_stage 5_detail_place
