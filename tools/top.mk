@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top pdn-top global-place-top place-top picture-top clean-top
+.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top picture-top clean-top
 
 # top level; OUTLINE=narrow lays the same netlist out in the narrow outline
 TOP := xbs_top
@@ -23,13 +23,14 @@ TOP_DONT_USE_SYNTH := $(filter-out DFFASRHQN*,$(DONT_USE_SYNTH))
 TOP_DONT_USE_LAYOUT := $(filter-out DFFASRHQN*,$(DONT_USE_LAYOUT))
 
 TOP_NETLIST := $(TOP_DIR)/synth.v
-TOP_STAGES := 1_floorplan 2_pdn 3_global_place 4_detail_place
+TOP_STAGES := 1_floorplan 2_pdn 3_scan_replace 4_global_place 5_detail_place
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_LAYOUT_DIR)/1_floorplan.odb
 pdn-top: $(TOP_LAYOUT_DIR)/2_pdn.odb
-global-place-top: $(TOP_LAYOUT_DIR)/3_global_place.odb
-place-top: $(TOP_LAYOUT_DIR)/4_detail_place.odb
+scan-top: $(TOP_LAYOUT_DIR)/3_scan_replace.odb
+global-place-top: $(TOP_LAYOUT_DIR)/4_global_place.odb
+place-top: $(TOP_LAYOUT_DIR)/5_detail_place.odb
 picture-top: $(TOP_LAYOUT_DIR)/place.png
 
 $(TOP_DIR)/synth.stamp: FORCE $(TOP_PG_LIB) $(TOP_PG_LEF)
@@ -54,10 +55,15 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.stamp
 
 top_prev_1_floorplan := $(TOP_NETLIST)
 top_prev_2_pdn := $(TOP_LAYOUT_DIR)/1_floorplan.odb
-top_prev_3_global_place := $(TOP_LAYOUT_DIR)/2_pdn.odb
-top_prev_4_detail_place := $(TOP_LAYOUT_DIR)/3_global_place.odb
+top_prev_3_scan_replace := $(TOP_LAYOUT_DIR)/2_pdn.odb
+top_prev_4_global_place := $(TOP_LAYOUT_DIR)/3_scan_replace.odb
+top_prev_5_detail_place := $(TOP_LAYOUT_DIR)/4_global_place.odb
 top_script = flow/$(TOP)_$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
 top_outputs := $(addprefix $(TOP_LAYOUT_DIR)/,$(addsuffix .odb,$(TOP_STAGES)))
+
+# procedures that the stitching and the last stage share
+top_sources_4_global_place := flow/$(TOP)_scan_chains.tcl
+top_sources_5_detail_place := flow/$(TOP)_scan_chains.tcl
 
 $(top_outputs): export DESIGN := $(TOP)
 $(top_outputs): export OUTLINE := $(OUTLINE)
@@ -74,14 +80,14 @@ $(top_outputs): export THREADS := $(THREADS)
 .SECONDARY:
 .SECONDEXPANSION:
 $(TOP_LAYOUT_DIR)/%.stamp: FORCE $$(top_prev_$$*)
-	$(call stamp,$(top_prev_$*) $(call top_script,$*) flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(TOP_PG_LIB) $(TOP_PG_LEF),$(ROUTER_VERSION) $(TOP) $(OUTLINE) $(TOP_LIBS) $(TOP_LEFS) $(TOP_DONT_USE_LAYOUT))
+	$(call stamp,$(top_prev_$*) $(call top_script,$*) $(top_sources_$*) flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(TOP_PG_LIB) $(TOP_PG_LEF),$(ROUTER_VERSION) $(TOP) $(OUTLINE) $(TOP_LIBS) $(TOP_LEFS) $(TOP_DONT_USE_LAYOUT))
 
 $(TOP_LAYOUT_DIR)/%.odb: $(TOP_LAYOUT_DIR)/%.stamp $$(top_prev_$$*)
 	@mkdir -p $(TOP_LAYOUT_DIR)/logs $(TOP_LAYOUT_DIR)/reports
 	$(call run_router,$(call top_script,$*),$(TOP_LAYOUT_DIR)/logs/$*.log)
 
-$(TOP_LAYOUT_DIR)/place.png: $(TOP_LAYOUT_DIR)/4_detail_place.odb flow/xbs_top_picture.tcl
-	DEF_FILE=$(TOP_LAYOUT_DIR)/4_detail_place.def LEF_FILES="$(TOP_LEFS)" IMAGE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+$(TOP_LAYOUT_DIR)/place.png: $(TOP_LAYOUT_DIR)/5_detail_place.odb flow/xbs_top_picture.tcl
+	DEF_FILE=$(TOP_LAYOUT_DIR)/5_detail_place.def LEF_FILES="$(TOP_LEFS)" IMAGE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/xbs_top_picture.tcl > $(TOP_LAYOUT_DIR)/logs/picture.log 2>&1
 
 clean-top:
