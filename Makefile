@@ -154,3 +154,33 @@ clean-pg:
 
 # top level, after the partition whose views it reads
 include tools/top.mk
+
+# floorplan and scan check of each placed level
+check_lefs = $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(call cell_lef,$(VT_REPAIR))
+define floorplan_check
+LEVEL=$(1) VARIANT=$(2) DEF_FILE=$(3) SETTINGS=flow/settings/$(1).tcl LEF_FILES="$(call check_lefs) $(4)" \
+  openroad -no_init -no_splash -exit checks/floorplan_check.tcl > $(5) 2>&1 || { grep -v '^\[INFO' $(5) | tail -30; exit 1; }
+@grep -v '^\[INFO' $(5) | grep -v '^  '
+endef
+
+.PHONY: check-floorplan
+check-floorplan: place-pg views-pg
+	$(MAKE) place-top
+	$(MAKE) OUTLINE=narrow place-top
+	@mkdir -p $(BUILD)/checks
+	$(call floorplan_check,$(PG),base,$(PG_DIR)/5_detail_place.def,$(MACRO_LEFS),$(BUILD)/checks/floorplan_$(PG).log)
+	$(call floorplan_check,$(TOP),base,$(TOP_DIR)/5_detail_place.def,$(PG_DIR)/$(PG).lef,$(BUILD)/checks/floorplan_$(TOP).log)
+	$(call floorplan_check,$(TOP),narrow,$(TOP_DIR)/narrow/5_detail_place.def,$(PG_DIR)/$(PG).lef,$(BUILD)/checks/floorplan_$(TOP)_narrow.log)
+
+# continuous integration: the sources against the limits, the bench, then the
+# flow at full size as far as it goes, held to the constraints and floorplan
+.PHONY: ci ci-sources ci-flow
+ci: ci-sources ci-flow
+
+ci-sources:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(PG).toml --only lock,design
+
+ci-flow: check-floorplan
+	signoff run signoff/$(PG).toml --early $(PG_DIR)/5_detail_place.def
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/5_detail_place.def

@@ -46,13 +46,17 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
     continue
   }
+  # the top's partitions lie outside its rows
+  if {$level eq "xbs_top" && [$master isBlock]} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
 set limit [dict get $target utilization $variant]
 if {$level eq "xbs_top"} {
-  puts [format "top cells and partitions over the core: %.1f%%, no target" $utilization]
+  puts [format "band utilization %.1f%%, no target" $utilization]
 } elseif {$utilization > $limit} {
   fail [format "utilization %.1f%% above %.1f%%" $utilization $limit]
 } else {
