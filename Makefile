@@ -124,7 +124,7 @@ $(PG_DIR)/%.odb: $(PG_DIR)/%.stamp
 
 # layout picture, drawn by OpenROAD from the DEF
 $(PG_DIR)/place.png: $(PG_DIR)/5_detail_place.odb flow/picture.tcl
-	DEF_FILE=$(PG_DIR)/5_detail_place.def LEF_FILES="$(PG_LEFS)" IMAGE=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(PG_DIR)/5_detail_place.def LEF_FILES="$(PG_LEFS)" IMAGE=$@ IMAGE_WIDTH=200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PG_DIR)/logs/picture.log 2>&1
 
 # views for the top: abstract and one timing view a corner, each corner in a

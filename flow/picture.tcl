@@ -3,9 +3,12 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# cells and macros over the upper straps, without the rails that hide them
-set options {}
-foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
-  lappend options -display_option [list Layers/$layer false]
-}
-save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
+# macros, pins and the cell density; the supply straps would hide them
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {Layers/* false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  -display_option {{Misc/Scale bar} true} \
+  $::env(IMAGE)
