@@ -73,3 +73,8 @@ reason = "scan flops replace plain flops after the floorplan and chains are stit
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every writable register is cleared by a write whatever its data, and accesses are aligned 32-bit words"
