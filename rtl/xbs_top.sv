@@ -74,10 +74,23 @@ module xbs_top
     .reset_n       (core_req_n)
   );
 
+  // the divider sees the AXI reset through a synchronizer of its own on clk,
+  // because the one on axi_clk can't release while axi_clk is held
+  logic axi_req_on_clk_n;
+
+  xbs_reset_sync u_divider_sync (
+    .clk           (clk),
+    .async_reset_n (axi_aresetn),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (group_scan_out[GROUPS-1][2]),
+    .reset_n       (axi_req_on_clk_n)
+  );
+
   xbs_clock_div2 u_clock_div (
     .clk        (clk),
     .core_rst_n (core_req_n),
-    .axi_rst_n  (axi_rst_n),
+    .axi_rst_n  (axi_req_on_clk_n),
     .scan_en    (scan_en),
     .axi_clk    (axi_clk)
   );

@@ -60,7 +60,7 @@ set cut_pitch_m8_m9 0.114
 
 # scan, with chains 0 and 1 led through the reset synchronizers by the RTL
 set scan_chains 8
-set scan_synchronizers {0 u_core_sync 1 u_axi_sync}
+set scan_synchronizers {0 u_core_sync 1 u_axi_sync 2 u_divider_sync}
 set scan_column_width 2.5
 
 # placement
