@@ -13,8 +13,18 @@
     "rtl/xbs_port_group.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "xbs_tb",
     "instance": "dut.u_pg0",
@@ -32,7 +42,7 @@
       "rtl/xbs_reg_file.sv",
       "rtl/xbs_top.sv",
       "model/xbs_ref_model.sv",
-      "tb/*.sv"
+      "tb/xbs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -46,14 +56,29 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_order"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/xbs_ref_model.sv",
-  "macros": ["fakeram7_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/xbs_port_group.sdc"]},
-  "goal": {"figure": "utilisation_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/xbs_port_group.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "utilisation_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,13 +1,36 @@
 {
   "top": "xbs_top",
-  "files": ["rtl/xbs_pkg.sv", "rtl/xbs_[!p]*.sv", "rtl/xbs_p[!k]*.sv"],
+  "files": [
+    "rtl/xbs_pkg.sv",
+    "rtl/xbs_[!p]*.sv",
+    "rtl/xbs_p[!k]*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xbs_tb",
-    "files": ["model/xbs_ref_model.sv", "tb/*.sv"],
+    "files": [
+      "model/xbs_ref_model.sv",
+      "tb/xbs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "plusargs": [
@@ -20,14 +43,30 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_order"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/xbs_ref_model.sv",
-  "macros": ["xbs_port_group", "fakeram7_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "xbs_port_group",
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/xbs_top.sdc"]},
-  "goal": {"figure": "bench_cells_per_slot", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/xbs_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cells_per_slot",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1401 @@
+module xbs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import xbs_pkg::*;
+  import xbs_ref_pkg::*;
+
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_ROTATE = 1;
+  localparam int TRAFFIC_UNIFORM = 2;
+  localparam int TRAFFIC_FIXED = 3;
+  localparam int TRAFFIC_MIX = 4;
+
+  localparam int READY_ALL = 0;
+  localparam int READY_MASK = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CONFIG = 16'h0004;
+  localparam logic [15:0] ADDR_ACK_COUNT = 16'h0010;
+  localparam logic [15:0] ADDR_NACK_COUNT = 16'h0014;
+  localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(STAGING_CELLS), 8'(PORTS), 8'(RETRY_ENTRIES)};
+
+  // clock, from +period_ns
+  real period_ns = 0.952;
+  real quarter_ns = 0.238;
+  logic clk = 1'b0;
+  longint cycle = 0;
+  string test_name = "workload";
+  int seed = 1;
+  longint watchdog_cycles = 40000;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  // design under test
+  logic rst_n = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  logic [PORTS-1:0] ing_cell_valid = '0;
+  logic [PORTS-1:0] ing_cell_ready;
+  logic [PORTS-1:0][BEAT_BITS-1:0] ing_cell_data = '0;
+  logic [PORTS-1:0] ing_enq_valid = '0;
+  logic [PORTS-1:0] ing_enq_ready;
+  logic [PORTS-1:0][VOQ_BITS-1:0] ing_enq_voq = '0;
+  logic [PORTS-1:0] ing_deq_valid;
+  logic [PORTS-1:0][VOQ_BITS-1:0] ing_deq_voq;
+
+  logic [PORTS-1:0] xbar_beat_valid;
+  logic [PORTS-1:0][BEAT_BITS-1:0] xbar_beat_data;
+  logic [PORTS-1:0] xbar_sel_valid;
+  logic [PORTS-1:0][PORT_BITS-1:0] xbar_sel_port;
+  logic [PORTS-1:0] xbar_out_ready = '1;
+
+  logic [PORTS-1:0] egr_valid;
+  logic [PORTS-1:0][PORT_BITS-1:0] egr_src_port;
+  logic [PORTS-1:0][CLASS_BITS-1:0] egr_class;
+  logic [PORTS-1:0] egr_resend;
+  logic [PORTS-1:0][SEQ_BITS-1:0] egr_seq;
+
+  logic axi_aclk;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [15:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 1'b1;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [15:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b1;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  xbs_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .axi_aresetn     (axi_aresetn),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .ing_cell_valid  (ing_cell_valid),
+    .ing_cell_ready  (ing_cell_ready),
+    .ing_cell_data   (ing_cell_data),
+    .ing_enq_valid   (ing_enq_valid),
+    .ing_enq_ready   (ing_enq_ready),
+    .ing_enq_voq     (ing_enq_voq),
+    .ing_deq_valid   (ing_deq_valid),
+    .ing_deq_voq     (ing_deq_voq),
+    .xbar_beat_valid (xbar_beat_valid),
+    .xbar_beat_data  (xbar_beat_data),
+    .xbar_sel_valid  (xbar_sel_valid),
+    .xbar_sel_port   (xbar_sel_port),
+    .xbar_out_ready  (xbar_out_ready),
+    .egr_valid       (egr_valid),
+    .egr_src_port    (egr_src_port),
+    .egr_class       (egr_class),
+    .egr_resend      (egr_resend),
+    .egr_seq         (egr_seq),
+    .axi_aclk        (axi_aclk),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp)
+  );
+
+  // scoreboard
+  logic axi_judge = 1'b0;
+  int delivery_bound = 0;
+
+  xbs_ref_model u_model (
+    .clk             (clk),
+    .cycle           (cycle),
+    .rst_n           (rst_n),
+    .axi_aclk        (axi_aclk),
+    .axi_judge       (axi_judge),
+    .delivery_bound  (delivery_bound),
+    .ing_cell_valid  (ing_cell_valid),
+    .ing_cell_ready  (ing_cell_ready),
+    .ing_cell_data   (ing_cell_data),
+    .ing_enq_valid   (ing_enq_valid),
+    .ing_enq_ready   (ing_enq_ready),
+    .ing_enq_voq     (ing_enq_voq),
+    .ing_deq_valid   (ing_deq_valid),
+    .ing_deq_voq     (ing_deq_voq),
+    .xbar_beat_valid (xbar_beat_valid),
+    .xbar_beat_data  (xbar_beat_data),
+    .xbar_sel_valid  (xbar_sel_valid),
+    .xbar_sel_port   (xbar_sel_port),
+    .xbar_out_ready  (xbar_out_ready),
+    .egr_valid       (egr_valid),
+    .egr_src_port    (egr_src_port),
+    .egr_class       (egr_class),
+    .egr_resend      (egr_resend),
+    .egr_seq         (egr_seq),
+    .axi_awready     (axi_awready),
+    .axi_wready      (axi_wready),
+    .axi_arready     (axi_arready)
+  );
+
+  // register baselines after a clear
+  int nack_base [PORTS][VOQS];
+  logic [31:0] ack_base = '0;
+  logic [31:0] nack_count_base = '0;
+
+  // traffic settings
+  int port_mode [PORTS];
+  int port_budget [PORTS];
+  int port_output [PORTS];
+  int port_class [PORTS];
+  logic [PORTS-1:0] excluded_outputs = '0;
+  int mix_output = 0;
+  int mix_percent = 0;
+  int offer_percent = 100;
+  int backlog_cap = 8;
+  int outstanding_cap = 0;
+  int latency_min = 6;
+  int latency_max = 6;
+  int ready_mode = READY_ALL;
+  logic [PORTS-1:0] blocked_outputs = '0;
+  int ready_percent = 100;
+
+  // ingress buffer
+  int voq_cells [PORTS][VOQS][$];
+  int next_serial [PORTS];
+  int enqueued [PORTS];
+  int dequeued [PORTS];
+  int offer_voq [PORTS];
+  int answer_serial [PORTS][$];
+  int answer_voq [PORTS][$];
+  longint answer_due [PORTS][$];
+  int answer_beat [PORTS];
+  longint first_enq_cycle [PORTS];
+  logic [PORTS-1:0] start_ready = '0;
+  logic [PORTS-1:0] start_offer = '0;
+
+  // outputs as sampled in the cycle just ended
+  logic [PORTS-1:0] seen_cell_ready;
+  logic [PORTS-1:0] seen_enq_ready;
+  logic [PORTS-1:0] seen_deq_valid;
+  logic [PORTS-1:0][VOQ_BITS-1:0] seen_deq_voq;
+  logic seen_awready;
+  logic seen_wready;
+  logic seen_arready;
+  logic seen_bvalid;
+  logic [1:0] seen_bresp;
+  logic seen_rvalid;
+  logic [31:0] seen_rdata;
+  logic [1:0] seen_rresp;
+
+  always @(negedge clk) begin
+    seen_cell_ready = ing_cell_ready;
+    seen_enq_ready = ing_enq_ready;
+    seen_deq_valid = ing_deq_valid;
+    seen_deq_voq = ing_deq_voq;
+    seen_awready = axi_awready;
+    seen_wready = axi_wready;
+    seen_arready = axi_arready;
+    seen_bvalid = axi_bvalid;
+    seen_bresp = axi_bresp;
+    seen_rvalid = axi_rvalid;
+    seen_rdata = axi_rdata;
+    seen_rresp = axi_rresp;
+  end
+
+  // AXI master state
+  event axi_tick;
+  bit hs_ar;
+  bit hs_aw;
+  bit hs_w;
+  bit hs_r;
+  bit hs_b;
+  longint edge_ar = -1;
+  longint edge_aw = -1;
+  longint edge_w = -1;
+  longint edge_r = -1;
+  longint edge_b = -1;
+  logic [31:0] got_rdata;
+  logic [1:0] got_rresp;
+  logic [1:0] got_bresp;
+  bit read_open = 0;
+  bit write_address_taken = 0;
+  bit write_data_taken = 0;
+  int axi_reset_edges = 0;
+  longint last_axi_edge = 0;
+  longint either_reset_released = -1;
+  longint core_cut_time_cycle = -1;
+  longint core_cut_axi_edge = -1;
+  int slverr_reads = 0;
+  int slverr_writes = 0;
+
+  function automatic void bench_report();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (u_model.port_outstanding[p] != 0 || offer_voq[p] >= 0 || answer_serial[p].size() != 0) begin
+        u_model.report_port(p);
+        $display("  bench: offer %0d answers %0d budget %0d", offer_voq[p], answer_serial[p].size(), port_budget[p]);
+      end
+    end
+  endfunction
+
+  // ingress buffer, one cycle
+  function automatic int choose_voq(input int port);
+    int out;
+    int cls;
+    if (port_mode[port] == TRAFFIC_OFF || port_budget[port] <= 0) begin
+      return -1;
+    end
+    if (enqueued[port] - dequeued[port] >= backlog_cap) begin
+      return -1;
+    end
+    if (outstanding_cap > 0 && enqueued[port] - u_model.port_delivered[port] >= outstanding_cap) begin
+      return -1;
+    end
+    if (offer_percent < 100 && $urandom_range(99) >= offer_percent) begin
+      return -1;
+    end
+    cls = port_class[port] >= 0 ? port_class[port] : int'($urandom_range(CLASSES - 1));
+    case (port_mode[port])
+      TRAFFIC_ROTATE: begin
+        // one cell alone first, so that the pick follows the rotation from its start
+        if (enqueued[port] > 0 && dequeued[port] == 0) begin
+          return -1;
+        end
+        out = (port + enqueued[port]) % PORTS;
+      end
+      TRAFFIC_UNIFORM: begin
+        do begin
+          out = int'($urandom_range(PORTS - 1));
+        end while (excluded_outputs[out]);
+      end
+      TRAFFIC_MIX: begin
+        out = int'($urandom_range(99)) < mix_percent ? mix_output : port_output[port];
+      end
+      default: begin
+        out = port_output[port];
+      end
+    endcase
+    return out * CLASSES + cls;
+  endfunction
+
+  function automatic int answer_latency();
+    return int'($urandom_range(latency_max, latency_min));
+  endfunction
+
+  function automatic void clear_ingress();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int v = 0; v < VOQS; v++) begin
+        voq_cells[p][v].delete();
+      end
+      answer_serial[p].delete();
+      answer_voq[p].delete();
+      answer_due[p].delete();
+      answer_beat[p] = 0;
+      enqueued[p] = 0;
+      dequeued[p] = 0;
+      first_enq_cycle[p] = -1;
+    end
+  endfunction
+
+  function automatic void ingress_handshakes(input longint last);
+    bit live;
+    live = u_model.mode == MODE_RUN && u_model.run_start_cycle >= 0 && u_model.run_start_cycle <= last;
+    if (!live) begin
+      return;
+    end
+    if (last == u_model.run_start_cycle) begin
+      start_ready = seen_enq_ready;
+      start_offer = ing_enq_valid;
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (ing_enq_valid[p] && seen_enq_ready[p] === 1'b1) begin
+        voq_cells[p][offer_voq[p]].push_back(next_serial[p]);
+        next_serial[p] = (next_serial[p] + 1) % (1 << SERIAL_BITS);
+        if (first_enq_cycle[p] < 0) begin
+          first_enq_cycle[p] = last;
+        end
+        enqueued[p]++;
+        port_budget[p]--;
+        offer_voq[p] = -1;
+      end
+      if (seen_deq_valid[p] === 1'b1) begin
+        int v;
+        v = int'(seen_deq_voq[p]);
+        dequeued[p]++;
+        if (voq_cells[p][v].size() > 0) begin
+          answer_serial[p].push_back(voq_cells[p][v].pop_front());
+          answer_voq[p].push_back(v);
+          answer_due[p].push_back(last + answer_latency());
+        end
+      end
+      if (ing_cell_valid[p] && seen_cell_ready[p] === 1'b1) begin
+        answer_beat[p]++;
+        if (answer_beat[p] == BEATS) begin
+          answer_beat[p] = 0;
+          void'(answer_serial[p].pop_front());
+          void'(answer_voq[p].pop_front());
+          void'(answer_due[p].pop_front());
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_ingress();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (offer_voq[p] < 0) begin
+        offer_voq[p] = choose_voq(p);
+      end
+      ing_enq_valid[p] = offer_voq[p] >= 0;
+      ing_enq_voq[p] = offer_voq[p] >= 0 ? VOQ_BITS'(offer_voq[p]) : VOQ_BITS'($urandom);
+      if (answer_serial[p].size() > 0 && answer_due[p][0] <= cycle) begin
+        ing_cell_valid[p] = 1'b1;
+        ing_cell_data[p] = cell_beat(p, answer_voq[p][0], answer_serial[p][0], answer_beat[p]);
+      end else begin
+        ing_cell_valid[p] = 1'b0;
+        ing_cell_data[p] = {$urandom, $urandom, $urandom, $urandom};
+      end
+    end
+  endfunction
+
+  function automatic void drive_ready();
+    logic [PORTS-1:0] ready;
+    ready = '1;
+    if (ready_mode == READY_RANDOM) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < PORTS; j++) begin
+        ready[j] = int'($urandom_range(99)) < ready_percent;
+      end
+    end
+    if (ready_mode != READY_ALL) begin
+      ready &= ~blocked_outputs;
+    end
+    xbar_out_ready = ready;
+  endfunction
+
+  // AXI handshakes at an axi_aclk edge, from the values of the cycle before it
+  function automatic void axi_edge();
+    hs_ar = axi_arvalid && seen_arready === 1'b1;
+    hs_aw = axi_awvalid && seen_awready === 1'b1;
+    hs_w = axi_wvalid && seen_wready === 1'b1;
+    hs_r = seen_rvalid === 1'b1 && axi_rready;
+    hs_b = seen_bvalid === 1'b1 && axi_bready;
+    last_axi_edge = cycle;
+    if (rst_n === 1'b0 && core_cut_time_cycle >= 0 && core_cut_axi_edge < 0 && cycle > core_cut_time_cycle + 2) begin
+      core_cut_axi_edge = cycle;
+    end
+
+    if (!axi_aresetn) begin
+      axi_reset_edges++;
+      if (axi_judge && axi_reset_edges >= 4
+          && (seen_awready !== 1'b0 || seen_wready !== 1'b0 || seen_arready !== 1'b0 || seen_bvalid !== 1'b0 || seen_rvalid !== 1'b0)) begin
+        bench_fail($sformatf("cycle %0d: AXI ready or response valid during the AXI reset", cycle));
+      end
+      hs_ar = 0;
+      hs_aw = 0;
+      hs_w = 0;
+      hs_r = 0;
+      hs_b = 0;
+      read_open = 0;
+      write_address_taken = 0;
+      write_data_taken = 0;
+      -> axi_tick;
+      return;
+    end
+    if (!axi_judge) begin
+      -> axi_tick;
+      return;
+    end
+
+    if (hs_ar) begin
+      if (read_open || write_address_taken || write_data_taken) begin
+        bench_fail($sformatf("cycle %0d: read address taken while another transfer is open", cycle));
+      end
+      read_open = 1;
+      edge_ar = cycle;
+    end
+    if (hs_aw || hs_w) begin
+      if (read_open && !hs_ar) begin
+        bench_fail($sformatf("cycle %0d: write taken while a read is open", cycle));
+      end
+      if (hs_aw) begin
+        if (write_address_taken) begin
+          bench_fail($sformatf("cycle %0d: second write address taken", cycle));
+        end
+        write_address_taken = 1;
+        edge_aw = cycle;
+      end
+      if (hs_w) begin
+        if (write_data_taken) begin
+          bench_fail($sformatf("cycle %0d: second write data taken", cycle));
+        end
+        write_data_taken = 1;
+        edge_w = cycle;
+      end
+    end
+    if (hs_r) begin
+      if (!read_open || edge_ar == cycle) begin
+        bench_fail($sformatf("cycle %0d: read response without an open read (data %h resp %b)", cycle, seen_rdata, seen_rresp));
+      end
+      if (seen_rresp == RESP_SLVERR && seen_rdata !== '0) begin
+        bench_fail($sformatf("cycle %0d: SLVERR read with data %h", cycle, seen_rdata));
+      end
+      read_open = 0;
+      got_rdata = seen_rdata;
+      got_rresp = seen_rresp;
+      edge_r = cycle;
+    end
+    if (hs_b) begin
+      if (!write_address_taken || !write_data_taken || edge_aw == cycle || edge_w == cycle) begin
+        bench_fail($sformatf("cycle %0d: write response without a taken write", cycle));
+      end
+      write_address_taken = 0;
+      write_data_taken = 0;
+      got_bresp = seen_bresp;
+      edge_b = cycle;
+    end
+    -> axi_tick;
+  endfunction
+
+  // divided clock keeps running unless both resets are asserted
+  function automatic void check_axi_clock();
+    if (rst_n === 1'b1 || axi_aresetn === 1'b1) begin
+      if (either_reset_released < 0) begin
+        either_reset_released = cycle;
+      end
+    end else begin
+      either_reset_released = -1;
+    end
+    if (either_reset_released >= 0 && cycle > either_reset_released + 8 && cycle - last_axi_edge > 2) begin
+      bench_fail($sformatf("cycle %0d: axi_aclk stopped although one reset is released", cycle));
+      last_axi_edge = cycle;
+    end
+  endfunction
+
+  // every cycle, a quarter period after the rising edge
+  always @(posedge clk) begin
+    #(quarter_ns);
+    ingress_handshakes(cycle - 1);
+    if (axi_aclk === 1'b1) begin
+      axi_edge();
+    end
+    check_axi_clock();
+    drive_ingress();
+    drive_ready();
+  end
+
+  always @(posedge clk) begin
+    if (cycle == watchdog_cycles) begin
+      bench_report();
+      bench_fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+      $finish;
+    end
+  end
+
+  // sequencing helpers
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic logic [15:0] voq_address(input int port, input int voq, input int field);
+    return 16'h8000 + 16'(port * 16'h400) + 16'(voq * 8) + 16'(field * 4);
+  endfunction
+
+  localparam int SEEN_AR = 0;
+  localparam int SEEN_AW = 1;
+  localparam int SEEN_W = 2;
+  localparam int SEEN_R = 3;
+  localparam int SEEN_B = 4;
+
+  function automatic bit handshake(input int channel);
+    case (channel)
+      SEEN_AR: return hs_ar;
+      SEEN_AW: return hs_aw;
+      SEEN_W: return hs_w;
+      SEEN_R: return hs_r;
+      default: return hs_b;
+    endcase
+  endfunction
+
+  task automatic wait_edges_for(input string what, input int channel, input int limit);
+    int count;
+    count = 0;
+    do begin
+      @(axi_tick);
+      count++;
+    end while (!handshake(channel) && count < limit);
+    if (!handshake(channel)) begin
+      bench_fail($sformatf("cycle %0d: no %s within %0d axi_aclk edges", cycle, what, limit));
+    end
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] resp);
+    @(axi_tick);
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    wait_edges_for("read address handshake", SEEN_AR, 200);
+    axi_arvalid = 1'b0;
+    wait_edges_for("read response", SEEN_R, 200);
+    data = got_rdata;
+    resp = got_rresp;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] resp);
+    bit address_done;
+    bit data_done;
+    int count;
+    @(axi_tick);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    address_done = 0;
+    data_done = 0;
+    count = 0;
+    while (!(address_done && data_done) && count < 200) begin
+      @(axi_tick);
+      count++;
+      if (hs_aw) begin
+        address_done = 1;
+        axi_awvalid = 1'b0;
+      end
+      if (hs_w) begin
+        data_done = 1;
+        axi_wvalid = 1'b0;
+      end
+    end
+    if (!(address_done && data_done)) begin
+      bench_fail($sformatf("cycle %0d: write to %h not taken", cycle, address));
+    end
+    wait_edges_for("write response", SEEN_B, 200);
+    resp = got_bresp;
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input logic [1:0] expected_resp, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (u_model.trace) begin
+      $display("trace cycle %0d: read %h gives %h %b", cycle, address, data, resp);
+    end
+    if (resp !== expected_resp || (data & mask) !== (expected & mask)) begin
+      bench_fail($sformatf("read of %s at %h: data %h resp %b, expected %h resp %b", what, address, data, resp,
+                           expected & mask, expected_resp));
+    end
+  endtask
+
+  task automatic expect_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected_resp, input string what);
+    logic [1:0] resp;
+    axi_write(address, data, strobe, resp);
+    if (resp !== expected_resp) begin
+      bench_fail($sformatf("write of %s at %h: resp %b, expected %b", what, address, resp, expected_resp));
+    end
+  endtask
+
+  // traffic set-up
+  function automatic void traffic_off();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = TRAFFIC_OFF;
+      port_budget[p] = 0;
+      port_output[p] = p;
+      port_class[p] = -1;
+    end
+  endfunction
+
+  function automatic void traffic_all(input int mode, input int budget);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = mode;
+      port_budget[p] = budget;
+    end
+  endfunction
+
+  function automatic bit bench_empty();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (offer_voq[p] >= 0 || answer_serial[p].size() != 0) begin
+        return 0;
+      end
+      if (enqueued[p] != dequeued[p]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(input int limit);
+    longint start;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_budget[p] = 0;
+    end
+    ready_mode = READY_ALL;
+    start = cycle;
+    while (!(u_model.drained() && bench_empty())) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_report();
+        bench_fail($sformatf("cycle %0d: cells still in the block %0d cycles after the traffic stopped", cycle, limit));
+        return;
+      end
+    end
+    if (u_model.enq_total != u_model.ack_total) begin
+      bench_fail($sformatf("cycle %0d: %0d cells enqueued but %0d delivered", cycle, u_model.enq_total, u_model.ack_total));
+    end
+  endtask
+
+  // every port has offered and handed over its whole budget
+  task automatic spend(input int limit);
+    longint start;
+    bit busy;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      busy = 0;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_mode[p] != TRAFFIC_OFF && (port_budget[p] > 0 || offer_voq[p] >= 0)) begin
+          busy = 1;
+        end
+      end
+    end while (busy && cycle - start <= limit);
+    if (busy) begin
+      bench_report();
+      bench_fail($sformatf("cycle %0d: traffic not taken within %0d cycles", cycle, limit));
+    end
+  endtask
+
+  task automatic wait_slots(input int count);
+    longint target;
+    target = u_model.judged_slot + count;
+    while (u_model.judged_slot < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // ports whose requests have stopped, with their budget used up
+  task automatic wait_stuck(input logic [PORTS-1:0] ports, input int quiet, input int limit);
+    int last [PORTS];
+    longint still;
+    longint start;
+    start = cycle;
+    still = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      last[p] = dequeued[p];
+    end
+    while (still < quiet) begin
+      bit moved;
+      @(posedge clk);
+      moved = 0;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p] && (dequeued[p] != last[p] || port_budget[p] > 0 || offer_voq[p] >= 0)) begin
+          moved = 1;
+          last[p] = dequeued[p];
+        end
+      end
+      still = moved ? 0 : still + 1;
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("cycle %0d: blocked ports still dequeue after %0d cycles", cycle, limit));
+        return;
+      end
+    end
+  endtask
+
+  // start-up: both resets, the AXI one released first, and a read offered from the core release
+  task automatic start_up(input bit axi_first);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint released;
+    while (cycle < 16) @(posedge clk);
+    if (axi_first) begin
+      // the AXI reset alone is left asserted for a while, so its clock must run
+      #(quarter_ns);
+      axi_aresetn = 1'b1;
+      while (cycle < 64) @(posedge clk);
+      axi_judge = 1'b1;
+      #(period_ns * 0.6);
+      rst_n = 1'b1;
+      released = cycle;
+    end else begin
+      #(period_ns * 0.6);
+      rst_n = 1'b1;
+      released = cycle;
+      while (cycle < 24) @(posedge clk);
+      #(quarter_ns);
+      axi_aresetn = 1'b1;
+      while (cycle < 44) @(posedge clk);
+      axi_judge = 1'b1;
+    end
+    axi_read(ADDR_ID, data, resp);
+    if (u_model.run_start_cycle < 0 || edge_ar > u_model.run_start_cycle + 32) begin
+      bench_fail($sformatf("read offered at the core release taken at cycle %0d, sweep ended at %0d", edge_ar, u_model.run_start_cycle));
+    end
+    if (resp !== RESP_OKAY || data !== ID_VALUE) begin
+      bench_fail($sformatf("first read of XBS_ID: data %h resp %b", data, resp));
+    end
+    $display("cycle %0d: core reset released at cycle %0d, sweep ended at cycle %0d, first read taken at cycle %0d",
+             cycle, released, u_model.run_start_cycle, edge_ar);
+  endtask
+
+  task automatic check_counts(input string when);
+    logic [31:0] data;
+    logic [1:0] resp;
+    expect_read(ADDR_ACK_COUNT, u_model.ack_count - ack_base, '1, RESP_OKAY, {"ACK_COUNT ", when});
+    expect_read(ADDR_NACK_COUNT, u_model.nack_count - nack_count_base, '1, RESP_OKAY, {"NACK_COUNT ", when});
+  endtask
+
+  task automatic finish_run();
+    drain(20000);
+    check_counts("at the end");
+    $display("cycle %0d: delivered %0d cells, %0d sends, %0d collisions, %0d resend wins, %0d sends to outputs not ready",
+             cycle, u_model.ack_total, u_model.sent_total, u_model.collisions, u_model.resend_wins, u_model.blocked_sends);
+    $display("FIGURE cycles %0d", cycle);
+    if (bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", bench_errors);
+    end
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_workload(input int latency, input int budget, input bit measure);
+    longint first;
+    longint start_acks;
+    longint end_acks;
+    latency_min = latency;
+    latency_max = latency;
+    backlog_cap = 6;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = TRAFFIC_ROTATE;
+      port_budget[p] = budget;
+      port_class[p] = p % CLASSES;
+    end
+    while (u_model.ack_total == 0) @(posedge clk);
+    first = u_model.judged_slot;
+    if (!measure) begin
+      spend(4 * budget + 400);
+    end else begin
+      while (u_model.judged_slot < first + 64) @(posedge clk);
+      start_acks = u_model.ack_total;
+      while (u_model.judged_slot < first + 64 + 512) @(posedge clk);
+      end_acks = u_model.ack_total;
+      $display("FIGURE cells_per_slot %0.2f", real'(end_acks - start_acks) / 512.0);
+    end
+  endtask
+
+  task automatic run_uniform();
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    traffic_all(TRAFFIC_UNIFORM, 200);
+    spend(6000);
+  endtask
+
+  task automatic hotspot_phase(input logic [PORTS-1:0] ports, input int out, input int budget, input int cap);
+    int k;
+    k = $countones(ports);
+    delivery_bound = 2 * k * RETRY_ENTRIES + 16;
+    outstanding_cap = cap;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = ports[p] ? TRAFFIC_FIXED : TRAFFIC_OFF;
+      port_budget[p] = ports[p] ? budget : 0;
+      port_output[p] = out;
+    end
+    spend(budget * k * 8 + 400);
+    drain(2 * k * RETRY_ENTRIES * 4 * 4 + 400);
+    $display("cycle %0d: %0d ports to output %0d done, slowest cell acknowledged %0d slots after its first send, bound %0d",
+             cycle, k, out, u_model.max_ack_delay, delivery_bound);
+    outstanding_cap = 0;
+    delivery_bound = 0;
+  endtask
+
+  task automatic run_hotspot();
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    hotspot_phase(32'h0000_0011, 5, 80, 0);
+    hotspot_phase(32'h0100_2084, 17, 30, 2);
+    if (u_model.max_in_use[2] < 2 || u_model.max_in_use[7] < 2 || u_model.max_in_use[13] < 2 || u_model.max_in_use[24] < 2) begin
+      bench_fail("hotspot: the four ports never held two entries at once");
+    end
+    hotspot_phase('1, 27, 16, 0);
+  endtask
+
+  task automatic run_busy_output();
+    int most;
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    mix_output = 8;
+    mix_percent = 30;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 8; p++) begin
+      port_mode[p] = TRAFFIC_MIX;
+      port_budget[p] = 110;
+      port_output[p] = 16 + p;
+    end
+    spend(8000);
+    drain(12000);
+    most = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      most = u_model.max_in_use[p] > most ? u_model.max_in_use[p] : most;
+    end
+    $display("cycle %0d: most entries of one port in use %0d, deliveries beside two or more held entries %0d",
+             cycle, most, u_model.busy_deliveries);
+    if (most <= 2 || u_model.busy_deliveries == 0) begin
+      bench_fail("busy output: no port held more than two entries while its other cells flowed");
+    end
+  endtask
+
+  task automatic run_exhaust();
+    int full;
+    longint start;
+    longint sends_before;
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    ready_mode = READY_MASK;
+    blocked_outputs = 32'hffff_fffe;
+    traffic_all(TRAFFIC_UNIFORM, 45);
+    start = cycle;
+    do begin
+      @(posedge clk);
+      full = 0;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        full += u_model.entries_in_use(p) == RETRY_ENTRIES;
+      end
+    end while (full < PORTS && cycle - start < 6000);
+    if (full < PORTS) begin
+      bench_fail($sformatf("exhaust: only %0d ports reached %0d entries in use", full, RETRY_ENTRIES));
+    end
+    $display("cycle %0d: every port holds %0d entries", cycle, RETRY_ENTRIES);
+    sends_before = u_model.sent_total;
+    wait_slots(150);
+    $display("cycle %0d: %0d resends while full", cycle, u_model.sent_total - sends_before);
+  endtask
+
+  task automatic run_backpressure();
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    offer_percent = 60;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    traffic_all(TRAFFIC_UNIFORM, 100);
+    spend(6000);
+    if (u_model.blocked_sends == 0) begin
+      bench_fail("backpressure: no cell met an output that was not ready");
+    end
+  endtask
+
+  // core reset right after a transfer was taken, with another transfer offered meanwhile
+  task automatic core_reset_during(input bit during_read);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint answer_edge;
+    logic [1:0] answer_resp;
+    logic [31:0] answer_data;
+    bit address_done;
+    bit data_done;
+
+    @(axi_tick);
+    if (during_read) begin
+      axi_arvalid = 1'b1;
+      axi_araddr = voq_address(5, 17, 0);
+      wait_edges_for("read address handshake", SEEN_AR, 200);
+      axi_arvalid = 1'b0;
+    end else begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = voq_address(3, 9, 1);
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h1;
+      axi_wstrb = 4'hf;
+      address_done = 0;
+      data_done = 0;
+      while (!(address_done && data_done)) begin
+        @(axi_tick);
+        if (hs_aw) begin
+          address_done = 1;
+          axi_awvalid = 1'b0;
+        end
+        if (hs_w) begin
+          data_done = 1;
+          axi_wvalid = 1'b0;
+        end
+      end
+    end
+
+    // assert between clock edges, and offer the other kind of transfer at once
+    rst_n = 1'b0;
+    core_cut_time_cycle = cycle;
+    core_cut_axi_edge = -1;
+    clear_ingress();
+    if (during_read) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = ADDR_ACK_COUNT;
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h0;
+      axi_wstrb = 4'hf;
+    end else begin
+      axi_arvalid = 1'b1;
+      axi_araddr = ADDR_ID;
+    end
+
+    // the taken transfer is answered while the core is in reset
+    if (during_read) begin
+      wait_edges_for("read response in the core reset", SEEN_R, 100);
+      answer_resp = got_rresp;
+      answer_data = got_rdata;
+      answer_edge = edge_r;
+    end else begin
+      wait_edges_for("write response in the core reset", SEEN_B, 100);
+      answer_resp = got_bresp;
+      answer_data = '0;
+      answer_edge = edge_b;
+    end
+    $display("cycle %0d: %s taken before the core reset answered at cycle %0d with %b, readies fell at cycle %0d",
+             cycle, during_read ? "read" : "write", answer_edge, answer_resp, core_cut_axi_edge);
+    if (answer_resp == RESP_SLVERR) begin
+      if (during_read) begin
+        slverr_reads++;
+      end else begin
+        slverr_writes++;
+      end
+    end else if (answer_resp != RESP_OKAY || core_cut_axi_edge < 0 || answer_edge >= core_cut_axi_edge + 6) begin
+      bench_fail($sformatf("transfer cut by the core reset answered %b at cycle %0d, expected SLVERR", answer_resp, answer_edge));
+    end
+
+    // hold, release, and the offered transfer is taken once the sweep ends
+    while (cycle < core_cut_time_cycle + 24) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    if (during_read) begin
+      address_done = 0;
+      data_done = 0;
+      while (!(address_done && data_done)) begin
+        @(axi_tick);
+        if (hs_aw) begin
+          address_done = 1;
+          axi_awvalid = 1'b0;
+        end
+        if (hs_w) begin
+          data_done = 1;
+          axi_wvalid = 1'b0;
+        end
+        if (cycle > core_cut_time_cycle + 200) begin
+          bench_fail("write offered in the core reset never taken");
+          break;
+        end
+      end
+      wait_edges_for("write response after the core reset", SEEN_B, 100);
+      if (got_bresp !== RESP_OKAY) begin
+        bench_fail($sformatf("write offered in the core reset answered %b", got_bresp));
+      end
+      answer_edge = edge_aw;
+    end else begin
+      wait_edges_for("read address after the core reset", SEEN_AR, 200);
+      axi_arvalid = 1'b0;
+      answer_edge = edge_ar;
+      wait_edges_for("read response after the core reset", SEEN_R, 100);
+      if (got_rresp !== RESP_OKAY || got_rdata !== ID_VALUE) begin
+        bench_fail($sformatf("read offered in the core reset answered %h %b", got_rdata, got_rresp));
+      end
+    end
+    if (u_model.run_start_cycle <= core_cut_time_cycle || answer_edge > u_model.run_start_cycle + 32) begin
+      bench_fail($sformatf("transfer offered in the core reset taken at cycle %0d, sweep ended at cycle %0d",
+                           answer_edge, u_model.run_start_cycle));
+    end
+
+    // ingress access in the first cycle after the sweep
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_enq_cycle[p] >= 0 && first_enq_cycle[p] < u_model.run_start_cycle) begin
+        bench_fail($sformatf("port %0d: enqueue taken at cycle %0d before the sweep ended", p, first_enq_cycle[p]));
+      end
+    end
+    if ((start_ready & start_offer) == '0) begin
+      bench_fail($sformatf("no enqueue taken in the first cycle after the sweep (cycle %0d)", u_model.run_start_cycle));
+    end
+    $display("cycle %0d: core reset asserted in cycle %0d, AXI readies low from cycle %0d, switching outputs quiet from cycle %0d",
+             cycle, core_cut_time_cycle, u_model.cut_axi_cycle, u_model.quiet_cycle);
+    $display("cycle %0d: core reset released at cycle %0d, sweep ended at cycle %0d, offered transfer taken at cycle %0d",
+             cycle, core_cut_time_cycle + 24, u_model.run_start_cycle, answer_edge);
+  endtask
+
+  // core reset with a read offered a few axi_aclk edges before or after it, no transfer open;
+  // the reset comes one clk cycle after an axi_aclk edge when the read is offered with it
+  task automatic core_reset_offered(input int offer_lead);
+    longint asserted;
+    @(axi_tick);
+    if (offer_lead > 0) begin
+      axi_arvalid = 1'b1;
+      axi_araddr = ADDR_CONFIG;
+      repeat (offer_lead) @(axi_tick);
+    end
+    if (offer_lead == 0) begin
+      @(posedge clk);
+      #(quarter_ns);
+    end
+    rst_n = 1'b0;
+    asserted = cycle;
+    core_cut_time_cycle = cycle;
+    core_cut_axi_edge = -1;
+    clear_ingress();
+    if (offer_lead <= 0) begin
+      repeat (-offer_lead) @(axi_tick);
+      axi_arvalid = 1'b1;
+      axi_araddr = ADDR_CONFIG;
+    end
+    while (!hs_ar && cycle < asserted + 24) @(axi_tick);
+    if (hs_ar) begin
+      axi_arvalid = 1'b0;
+      wait_edges_for("read response in the core reset", SEEN_R, 100);
+      $display("cycle %0d: read offered %0d edges ahead of the core reset taken at cycle %0d, AXI readies low from cycle %0d, answered %b",
+               cycle, offer_lead, edge_ar, core_cut_axi_edge, got_rresp);
+      if (got_rresp == RESP_OKAY ? (got_rdata & 32'h00ff_ffff) !== (CONFIG_VALUE & 32'h00ff_ffff) : got_rresp !== RESP_SLVERR) begin
+        bench_fail($sformatf("read taken as the core reset came answered %h %b", got_rdata, got_rresp));
+      end
+    end
+    while (cycle < asserted + 24) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    if (axi_arvalid) begin
+      wait_edges_for("read address after the core reset", SEEN_AR, 200);
+      axi_arvalid = 1'b0;
+      wait_edges_for("read response after the core reset", SEEN_R, 100);
+      if (got_rresp !== RESP_OKAY || (got_rdata & 32'h00ff_ffff) !== (CONFIG_VALUE & 32'h00ff_ffff)) begin
+        bench_fail($sformatf("read offered in the core reset answered %h %b", got_rdata, got_rresp));
+      end
+      $display("cycle %0d: read offered %0d edges ahead of the core reset taken after the sweep at cycle %0d, sweep ended at cycle %0d",
+               cycle, offer_lead, edge_ar, u_model.run_start_cycle);
+    end
+    while (u_model.mode != MODE_RUN) @(posedge clk);
+  endtask
+
+  task automatic run_core_reset();
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    traffic_all(TRAFFIC_UNIFORM, 1000000);
+    cycles(300);
+    core_reset_during(1);
+    cycles(300);
+    core_reset_during(0);
+    cycles(200);
+    core_reset_offered(1);
+    cycles(60);
+    core_reset_offered(0);
+    cycles(60);
+    core_reset_offered(-1);
+    cycles(100);
+    // contention for nack counts, then the registers against the model
+    mix_output = 9;
+    mix_percent = 40;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = TRAFFIC_MIX;
+      port_output[p] = p;
+    end
+    cycles(300);
+    drain(12000);
+    expect_read(voq_address(3, 9, 1), u_model.voq_nacks[3][9], '1, RESP_OKAY, "VOQ_NACKS after a cut write");
+    expect_read(voq_address(5, 17, 0), 0, '1, RESP_OKAY, "VOQ_OCCUPANCY after the core reset");
+    if (slverr_reads == 0 || slverr_writes == 0) begin
+      bench_fail($sformatf("core reset: %0d reads and %0d writes ended with SLVERR, expected one of each", slverr_reads, slverr_writes));
+    end
+  endtask
+
+  // AXI reset right after a VOQ read was taken, then a read of another VOQ in the first cycle after it
+  task automatic axi_reset_during_read(input int old_port, input int new_port, input int voq, input int hold);
+    longint released;
+    logic [31:0] expected;
+    longint acks_before;
+
+    @(axi_tick);
+    axi_arvalid = 1'b1;
+    axi_araddr = voq_address(old_port, voq, 0);
+    wait_edges_for("read address handshake", SEEN_AR, 200);
+    axi_arvalid = 1'b0;
+    axi_aresetn = 1'b0;
+    axi_reset_edges = 0;
+    acks_before = u_model.ack_total;
+    while (axi_reset_edges < hold) @(axi_tick);
+    axi_aresetn = 1'b1;
+    released = cycle;
+    axi_arvalid = 1'b1;
+    axi_araddr = voq_address(new_port, voq, 0);
+    expected = u_model.occupancy[new_port][voq];
+    wait_edges_for("read address after the AXI reset", SEEN_AR, 16);
+    axi_arvalid = 1'b0;
+    wait_edges_for("read response after the AXI reset", SEEN_R, 100);
+    if (got_rresp !== RESP_OKAY || got_rdata !== expected) begin
+      bench_fail($sformatf("read after the AXI reset: data %h resp %b, expected %h (the abandoned read would give %h)",
+                           got_rdata, got_rresp, expected, u_model.occupancy[old_port][voq]));
+    end
+    if (u_model.ack_total == acks_before) begin
+      bench_fail("no cell delivered during the AXI reset");
+    end
+    $display("cycle %0d: AXI reset held %0d edges, released at cycle %0d, read taken at cycle %0d and answered %h",
+             cycle, hold, released, edge_ar, got_rdata);
+  endtask
+
+  task automatic run_axi_reset();
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 40;
+    offer_percent = 60;
+    ready_mode = READY_MASK;
+    blocked_outputs = 32'h0000_0200;
+    excluded_outputs = 32'h0000_0200;
+    traffic_all(TRAFFIC_UNIFORM, 1000000);
+    /*verilator unroll_disable*/
+    for (int p = 12; p <= 20; p += 8) begin
+      port_mode[p] = TRAFFIC_FIXED;
+      port_output[p] = 9;
+      port_class[p] = 1;
+      port_budget[p] = p == 12 ? 33 : 29;
+    end
+    wait_stuck(32'h0010_1000, 200, 8000);
+    axi_reset_during_read(12, 20, 37, 8);
+    cycles(40);
+    axi_reset_during_read(20, 12, 37, 1);
+    cycles(40);
+    traffic_all(TRAFFIC_UNIFORM, 0);
+    excluded_outputs = '0;
+    drain(12000);
+    expect_read(voq_address(12, 37, 1), u_model.voq_nacks[12][37], '1, RESP_OKAY, "VOQ_NACKS kept through the AXI resets");
+  endtask
+
+  // traffic after a start with the AXI reset released first
+  task automatic run_reset_order();
+    latency_min = 1;
+    latency_max = 6;
+    traffic_all(TRAFFIC_UNIFORM, 20);
+    spend(2000);
+  endtask
+
+  // registers against the model
+  task automatic check_voq(input int port, input int voq);
+    expect_read(voq_address(port, voq, 0), u_model.occupancy[port][voq], 32'h0000_ffff, RESP_OKAY,
+                $sformatf("VOQ_OCCUPANCY[%0d][%0d]", port, voq));
+    expect_read(voq_address(port, voq, 1), u_model.voq_nacks[port][voq] - nack_base[port][voq], 32'h0000_ffff, RESP_OKAY,
+                $sformatf("VOQ_NACKS[%0d][%0d]", port, voq));
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] decode_errors [8];
+    int checked;
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int v = 0; v < VOQS; v++) begin
+        nack_base[p][v] = 0;
+      end
+    end
+
+    // identity, reset values and ignored address bits
+    expect_read(ADDR_ID, ID_VALUE, '1, RESP_OKAY, "XBS_ID");
+    expect_read(ADDR_ID | 16'h3, ID_VALUE, '1, RESP_OKAY, "XBS_ID with address bits 1:0 set");
+    expect_read(ADDR_CONFIG, CONFIG_VALUE, 32'h00ff_ffff, RESP_OKAY, "XBS_CONFIG");
+    expect_read(ADDR_CONFIG | 16'h2, CONFIG_VALUE, 32'h00ff_ffff, RESP_OKAY, "XBS_CONFIG with address bit 1 set");
+    expect_read(ADDR_ACK_COUNT, 0, '1, RESP_OKAY, "ACK_COUNT after reset");
+    expect_read(ADDR_NACK_COUNT, 0, '1, RESP_OKAY, "NACK_COUNT after reset");
+    expect_read(voq_address(31, 127, 1), 0, '1, RESP_OKAY, "VOQ_NACKS[31][127] after reset");
+
+    // ports 8 to 11 held on a blocked output, so that their VOQ occupancy stands still
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 40;
+    ready_mode = READY_MASK;
+    blocked_outputs = 32'h4000_0000;
+    excluded_outputs = 32'h4000_0000;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = TRAFFIC_MIX;
+      port_budget[p] = 30;
+      port_output[p] = p == 30 ? 31 : p;
+      port_class[p] = -1;
+    end
+    mix_output = 3;
+    mix_percent = 35;
+    /*verilator unroll_disable*/
+    for (int p = 8; p < 12; p++) begin
+      port_mode[p] = TRAFFIC_FIXED;
+      port_output[p] = 30;
+      port_class[p] = p % CLASSES;
+      port_budget[p] = 26 + p;
+    end
+    wait_stuck(32'h0000_0f00, 200, 8000);
+    /*verilator unroll_disable*/
+    for (int p = 8; p < 12; p++) begin
+      int v;
+      v = 30 * CLASSES + p % CLASSES;
+      expect_read(voq_address(p, v, 0), u_model.occupancy[p][v], '1, RESP_OKAY, $sformatf("VOQ_OCCUPANCY[%0d][%0d] held", p, v));
+      expect_read(voq_address(p, v ^ 1, 0), u_model.occupancy[p][v ^ 1], '1, RESP_OKAY, $sformatf("VOQ_OCCUPANCY[%0d][%0d] beside it", p, v ^ 1));
+      if (u_model.occupancy[p][v] == 0) begin
+        bench_fail($sformatf("registers: port %0d holds no cell in VOQ %0d", p, v));
+      end
+    end
+    expect_write(voq_address(9, 121, 0), 32'h0000_ffff, 4'hf, RESP_OKAY, "VOQ_OCCUPANCY (read only)");
+    expect_read(voq_address(9, 121, 0), u_model.occupancy[9][121], '1, RESP_OKAY, "VOQ_OCCUPANCY after a write");
+
+    // counts once every cell is through
+    blocked_outputs = '0;
+    excluded_outputs = '0;
+    drain(12000);
+    check_counts("after traffic");
+    checked = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int v = 0; v < VOQS; v++) begin
+        if (u_model.voq_nacks[p][v] != 0 && checked < 40 && (p + v + checked) % 3 == 0) begin
+          expect_read(voq_address(p, v, 1), u_model.voq_nacks[p][v], '1, RESP_OKAY, $sformatf("VOQ_NACKS[%0d][%0d]", p, v));
+          checked++;
+        end
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 7; k++) begin
+      int p;
+      int v;
+      p = k == 6 ? 31 : (1 << k) - 1;
+      v = k == 6 ? 127 : (1 << k);
+      check_voq(p, v);
+    end
+    $display("cycle %0d: %0d VOQs with nacks checked", cycle, checked);
+
+    // clear on write, and writes without strobes
+    expect_write(ADDR_ACK_COUNT, 32'hffff_ffff, 4'h0, RESP_OKAY, "ACK_COUNT without strobes");
+    expect_read(ADDR_ACK_COUNT, u_model.ack_count, '1, RESP_OKAY, "ACK_COUNT after a write without strobes");
+    expect_write(ADDR_ACK_COUNT, 32'h1234_5678, 4'h1, RESP_OKAY, "ACK_COUNT");
+    ack_base = u_model.ack_count;
+    expect_read(ADDR_ACK_COUNT, 0, '1, RESP_OKAY, "ACK_COUNT after clear");
+    expect_read(ADDR_NACK_COUNT, u_model.nack_count, '1, RESP_OKAY, "NACK_COUNT after the ACK_COUNT clear");
+    expect_write(ADDR_NACK_COUNT, 32'h0, 4'h0, RESP_OKAY, "NACK_COUNT without strobes");
+    expect_read(ADDR_NACK_COUNT, u_model.nack_count, '1, RESP_OKAY, "NACK_COUNT after a write without strobes");
+    expect_write(ADDR_NACK_COUNT | 16'h1, 32'h0, 4'h8, RESP_OKAY, "NACK_COUNT");
+    nack_count_base = u_model.nack_count;
+    expect_read(ADDR_NACK_COUNT, 0, '1, RESP_OKAY, "NACK_COUNT after clear");
+    /*verilator unroll_disable*/
+    for (int p = 8; p < 12; p++) begin
+      int v;
+      v = 30 * CLASSES + p % CLASSES;
+      expect_write(voq_address(p, v, 1), 32'hffff_ffff, 4'h0, RESP_OKAY, "VOQ_NACKS without strobes");
+      check_voq(p, v);
+      expect_write(voq_address(p, v, 1), 32'h0, 4'h4, RESP_OKAY, "VOQ_NACKS");
+      nack_base[p][v] = u_model.voq_nacks[p][v];
+      check_voq(p, v);
+      check_voq(p, v ^ 1);
+    end
+
+    // read-only registers and decode errors
+    expect_write(ADDR_ID, 32'h0, 4'hf, RESP_OKAY, "XBS_ID (read only)");
+    expect_write(ADDR_CONFIG, 32'h0, 4'hf, RESP_OKAY, "XBS_CONFIG (read only)");
+    expect_read(ADDR_ID, ID_VALUE, '1, RESP_OKAY, "XBS_ID after a write");
+    expect_read(ADDR_CONFIG, CONFIG_VALUE, 32'h00ff_ffff, RESP_OKAY, "XBS_CONFIG after a write");
+    decode_errors = '{16'h0008, 16'h000c, 16'h0018, 16'h001c, 16'h0020, 16'h0100, 16'h4000, 16'h7ffc};
+    foreach (decode_errors[i]) begin
+      expect_read(decode_errors[i], 0, '1, RESP_DECERR, "unmapped address");
+      expect_write(decode_errors[i], 32'h0, 4'hf, RESP_DECERR, "unmapped address");
+    end
+    expect_read(ADDR_ACK_COUNT, 0, '1, RESP_OKAY, "ACK_COUNT after unmapped writes");
+
+    // counting again from zero
+    traffic_all(TRAFFIC_UNIFORM, 20);
+    cycles(200);
+    drain(8000);
+    check_counts("counted from the clear");
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    quarter_ns = period_ns / 4.0;
+    void'($urandom(seed));
+    traffic_off();
+    clear_ingress();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      next_serial[p] = 0;
+      offer_voq[p] = -1;
+    end
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = !clk;
+      end
+    join_none
+
+    case (test_name)
+      "workload": watchdog_cycles = 8000;
+      "fast_ingress": watchdog_cycles = 5000;
+      "hotspot": watchdog_cycles = 12000;
+      default: watchdog_cycles = 10000;
+    endcase
+
+    start_up(test_name == "reset_order");
+    case (test_name)
+      "workload": run_workload(6, 720, 1);
+      "fast_ingress": run_workload(1, 200, 0);
+      "uniform": run_uniform();
+      "hotspot": run_hotspot();
+      "busy_output": run_busy_output();
+      "exhaust": run_exhaust();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "registers": run_registers();
+      "reset_order": run_reset_order();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
