@@ -11,22 +11,29 @@ module xbs_reset_tree
   output logic [GROUPS-1:0] group_rst_n
 );
 
-  // the readies fall on the next axi_clk edge, so the switching logic
-  // waits four cycles for the last handshake that can still be made
-  logic [2:0] delay_q;
+  // the readies fall on the next axi_clk edge, so the switching outputs go
+  // quiet four cycles after the request, after the last handshake that can
+  // still be made
+  logic [1:0] delay_q;
 
   always_ff @(posedge clk) begin
-    delay_q <= {delay_q[1:0], core_req_n};
+    delay_q <= {delay_q[0], core_req_n};
   end
 
   // one final register per destination, all at the same depth
   always_ff @(posedge clk) begin
-    timer_rst_n <= delay_q[2];
-    resolver_rst_n <= delay_q[2];
-    egress_rst_n <= delay_q[2];
-    matcher_rst_n <= delay_q[2];
-    regs_rst_n <= delay_q[2];
-    group_rst_n <= {GROUPS{delay_q[2]}};
+    timer_rst_n <= delay_q[1];
+    resolver_rst_n <= delay_q[1];
+    egress_rst_n <= delay_q[1];
+    matcher_rst_n <= delay_q[1];
+    regs_rst_n <= delay_q[1];
+  end
+
+  // a partition registers its reset pin once more than the top's own units,
+  // so its reset leaves one cycle earlier and every output goes quiet in the
+  // same cycle
+  always_ff @(posedge clk) begin
+    group_rst_n <= {GROUPS{delay_q[0]}};
   end
 
 endmodule
