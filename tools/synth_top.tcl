@@ -32,7 +32,8 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.rpt
 report_checks -path_count 20 > $out/timing.rpt
