@@ -189,11 +189,11 @@ Each port sends at most one cell in each slot, chosen in this order:
 
 1. Scheduled. The matcher granted this port an output for this slot and the port holds a nacked entry for that output that is not in flight. The oldest such entry is sent with ``res_req_sched`` = 1.
 2. Speculative retry. The oldest nacked entry that has not yet been resent speculatively since it was first sent is sent. An entry is resent speculatively at most once; after that it waits for a grant.
-3. New cell. The oldest complete cell in staging is sent, if an entry is free. It takes the lowest-numbered free entry.
+3. New cell. The oldest complete cell in staging (the first requested) is sent, if an entry is free. It takes the lowest-numbered free entry.
 
-An entry is sent at most once per two slots, because the outcome of slot ``n`` is known only when slot ``n+2`` is decided. "In flight" means sent in slot ``n-1``. Age is the order in which the entries were first sent. A grant that finds no eligible entry is not used, and the port then sends by rules 2 and 3.
+An entry is sent at most once per two slots, because the outcome of slot ``n`` is known only when slot ``n+2`` is decided. "In flight" means sent in slot ``n-1``. Age is the order in which the entries were first sent. A grant that finds no eligible entry is not used, and the port then sends by rules 2 and 3. A scheduled send does not use up an entry's speculative resend.
 
-When a cell leaves staging, its staging cell is free for the dequeue request issued in the same slot, so a port keeps one cell per slot with three staging cells at a 6-cycle ingress latency.
+The dequeue request that replaces a new cell sent in slot ``n`` is on ``ing_deq_valid`` in cycle ``c-1`` of slot ``n``, and its answer goes into the staging cell that the leaving cell frees. A request takes the lowest staging cell that is empty or whose cell leaves in that slot. At a 1-cycle ingress latency beat ``b`` of the new cell is written on the edge at which beat ``b`` of the leaving cell is read, and at a 6-cycle latency its last beat is staged in time for the decision of slot ``n+3``, so a port keeps one cell per slot with three staging cells. One slot can go empty when the latency of consecutive answers changes from short to long.
 
 Crossbar
 ~~~~~~~~
@@ -210,19 +210,19 @@ Per output ``j`` and slot ``n``, among the cells sent to ``j``:
 1. If ``xbar_out_ready[j]`` was 0, every cell is nacked.
 2. Otherwise the scheduled cell wins, if there is one. The matcher grants each output to at most one port per slot, so there is at most one.
 3. Otherwise, if any speculative retry was sent, one of the retries wins, else one of the new cells.
-4. Within the winning group, the first port at or after the output's round-robin pointer wins. The pointer then moves to the port after the winner. A scheduled win does not move it.
+4. Within the winning group, the first port at or after the output's round-robin pointer wins. The pointer then moves to the port after the winner. A scheduled win, or an output that is not ready, does not move it.
 
 Every cell sent is answered with ack (it won) or nack (it lost). An acknowledged entry becomes free. A nacked entry keeps its cell and its place in age order.
 
 Egress summary
 ~~~~~~~~~~~~~~
 
-For each output that took a cell in slot ``n``, ``egr_valid`` = 1 in cycle ``c4`` with the cell's ``egr_src_port``, ``egr_class``, ``egr_resend`` (1 if the cell had been nacked before) and ``egr_seq``. The cell number counts the dequeue requests of each VOQ of each port, from 0 after reset, modulo 64. At most ``RETRY_ENTRIES + STAGING_CELLS`` cells of one port (23 at the planned 20 entries, 27 at the largest 24) are between dequeue and delivery, so the egress reorder buffer can put each VOQ's cells back in order from the number alone.
+For each output that took a cell in slot ``n``, ``egr_valid`` = 1 in cycle ``c4`` with the cell's ``egr_src_port``, ``egr_class``, ``egr_resend`` (1 if the cell had been nacked before) and ``egr_seq``. The cell number counts the dequeue requests of each VOQ of each port, from 0 after reset, modulo 64. A cell that waits for its grant can be overtaken by many later cells of its VOQ, which the egress reorder buffer holds behind it, so counting the cells between dequeue and delivery does not bound the numbers in use. The port therefore issues no dequeue request for a VOQ while one of its unacknowledged cells, in staging or in a retry entry, carries the number that the next cell of that VOQ would get. The class pointer then moves past that output as if it had been picked. The egress reorder buffer must be able to hold 63 cells of each VOQ of each port behind an older one, and it can put each VOQ's cells back in order from the number alone.
 
 Lookahead matcher
 ~~~~~~~~~~~~~~~~~
 
-Port ``i`` requests output ``j`` while it holds a nacked entry for ``j``, from that entry's first nack until its ack, in flight or not. The matcher makes one grant and accept iteration per slot with a grant pointer per output and an accept pointer per input, both 0 after reset. Each output grants the first requesting input at or after its grant pointer, each input accepts the first granting output at or after its accept pointer, and both pointers move past the accepted pair. The accepted pairs of the requests seen in slot ``n-3`` are the grants for slot ``n``. A port can therefore be granted an output whose entry was acknowledged in the meantime or is in flight. Such a grant is not used.
+Port ``i`` requests output ``j`` while it holds a nacked entry for ``j``, from that entry's first nack until its ack, in flight or not. The matcher makes one grant and accept iteration per slot with a grant pointer per output and an accept pointer per input, both 0 after reset. Each output grants the first requesting input at or after its grant pointer, each input accepts the first granting output at or after its accept pointer, and both pointers move past the accepted pair. The request bits sent in the four cycles of one slot come from one state of the tracker, captured once, the state from which the send decision of that slot is made. Pointers move only on an accepted pair. The accepted pairs of the requests seen in slot ``n-3`` are the grants for slot ``n``. A port can therefore be granted an output whose entry was acknowledged in the meantime or is in flight. Such a grant is not used.
 
 Delivery bound
 ~~~~~~~~~~~~~~
@@ -305,6 +305,8 @@ Requests that meet
      - The write wins and that slot's update is lost.
    * - A read and a write offered together on AXI
      - The order is free.
+   * - The picked VOQ has an unacknowledged cell with the number its next cell would get
+     - No dequeue request in that slot, and the class pointer moves past that output.
 
 Resets
 ------
