@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Holds the flow's last reports of a level to zero router violations and no negative slack."""
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    if len(sys.argv) != 5:
+        print("FAIL usage: flow_results.py LEVEL FIGURES DRC_REPORT PENDING")
+        return 1
+    level, figures, drc, pending = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
+    listed = pending_keys(pending)
+    failures = 0
+
+    for path in (figures, drc):
+        if not path.exists():
+            print(f"FAIL {level}: missing input {path}")
+            return 1
+
+    slacks = {}
+    for line in figures.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and "_wns_" in fields[0]:
+            try:
+                slacks[fields[0]] = float(fields[1])
+            except ValueError:
+                print(f"FAIL {level}: cannot parse '{line}'")
+                return 1
+    if not any(name.startswith("setup_") for name in slacks) or not any(name.startswith("hold_") for name in slacks):
+        print(f"FAIL {level}: no setup or hold slack in {figures}")
+        return 1
+
+    # the router writes one marker block per violation, nothing when clean
+    markers = sum(1 for line in drc.read_text().splitlines() if line.startswith("violation type"))
+    if drc.stat().st_size > 0 and markers == 0:
+        print(f"FAIL {level}: {drc} is not empty but holds no marker that this script can read")
+        return 1
+
+    items = dict(slacks)
+    items["router_violations"] = markers
+    for name, value in sorted(items.items()):
+        key = f"flow-{level}-{name}"
+        bad = value > 0 if name == "router_violations" else value < 0
+        if not bad:
+            print(f"PASS {level} {name} {value}")
+        elif key in listed:
+            print(f"OPEN {level} {name} {value} (listed as {key})")
+        else:
+            print(f"FAIL {level} {name} {value}")
+            failures += 1
+
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
