@@ -44,7 +44,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=registers",
-      "+test=reset_order"
+      "+test=reset_order",
+      "+test=entries"
     ]
   },
   "spec": "doc/interface.rst",

@@ -142,6 +142,7 @@ module xbs_ref_model
   int deqs_accounted [PORTS];
   int first_sends [PORTS];
   int port_outstanding [PORTS];
+  int beats_due [PORTS];
 
   // cells
   int cell_serial [PORTS][CELL_TABLE];
@@ -226,6 +227,7 @@ module xbs_ref_model
       deqs_accounted[p] = 0;
       first_sends[p] = 0;
       port_outstanding[p] = 0;
+      beats_due[p] = 0;
       acked_last_slot[p] = 0;
       port_enqueued[p] = 0;
       port_delivered[p] = 0;
@@ -837,6 +839,22 @@ module xbs_ref_model
       learn_phase();
     end
 
+    // cell ready exactly while requested beats are still to come, and either way in the
+    // cycle of a request with none due before it
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (beats_due[p] > 0 ? ing_cell_ready[p] !== 1'b1 : ing_deq_valid[p] !== 1'b1 && ing_cell_ready[p] !== 1'b0) begin
+        bench_fail($sformatf("cycle %0d port %0d: cell ready %b with %0d requested beats still to come",
+                             cycle, p, ing_cell_ready[p], beats_due[p]));
+      end
+      if (ing_deq_valid[p] === 1'b1) begin
+        beats_due[p] += BEATS;
+      end
+      if (ing_cell_valid[p] && ing_cell_ready[p] === 1'b1) begin
+        beats_due[p]--;
+      end
+    end
+
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       if (ing_deq_valid[p] === 1'b1) begin
@@ -966,6 +984,19 @@ module xbs_ref_model
 
   function automatic int entries_in_use(input int port);
     return entries[port].size();
+  endfunction
+
+  // entries in age order, which is also entry number order when the port started empty
+  function automatic int entry_output(input int port, input int position);
+    return cell_voq[port][cell_index(entries[port][position])] / CLASSES;
+  endfunction
+
+  function automatic int entry_sends(input int port, input int position);
+    return cell_sends[port][cell_index(entries[port][position])];
+  endfunction
+
+  function automatic longint entry_first_slot(input int port, input int position);
+    return cell_first_slot[port][cell_index(entries[port][position])];
   endfunction
 
   function automatic void report_port(input int port);

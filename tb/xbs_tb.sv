@@ -11,10 +11,14 @@ module xbs_tb;
   localparam int TRAFFIC_UNIFORM = 2;
   localparam int TRAFFIC_FIXED = 3;
   localparam int TRAFFIC_MIX = 4;
+  localparam int TRAFFIC_SEQUENCE = 5;
 
   localparam int READY_ALL = 0;
   localparam int READY_MASK = 1;
   localparam int READY_RANDOM = 2;
+
+  // two synchronizer flops and the two stages after them
+  localparam int AXI_RELEASE_EDGES = 4;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -185,6 +189,7 @@ module xbs_tb;
   int outstanding_cap = 0;
   int latency_min = 6;
   int latency_max = 6;
+  int gap_percent = 0;
   int ready_mode = READY_ALL;
   logic [PORTS-1:0] blocked_outputs = '0;
   int ready_percent = 100;
@@ -202,6 +207,10 @@ module xbs_tb;
   longint first_enq_cycle [PORTS];
   logic [PORTS-1:0] start_ready = '0;
   logic [PORTS-1:0] start_offer = '0;
+
+  // sequence traffic: entry cells to consecutive outputs from port_output, then pick cells
+  int sequence_length = 0;
+  int round_dequeued [PORTS];
 
   // outputs as sampled in the cycle just ended
   logic [PORTS-1:0] seen_cell_ready;
@@ -251,6 +260,7 @@ module xbs_tb;
   bit write_address_taken = 0;
   bit write_data_taken = 0;
   int axi_reset_edges = 0;
+  int release_edges = -1;
   longint last_axi_edge = 0;
   longint either_reset_released = -1;
   longint core_cut_time_cycle = -1;
@@ -300,6 +310,19 @@ module xbs_tb;
       end
       TRAFFIC_MIX: begin
         out = int'($urandom_range(99)) < mix_percent ? mix_output : port_output[port];
+      end
+      TRAFFIC_SEQUENCE: begin
+        int step;
+        step = sequence_length - port_budget[port];
+        if (step < RETRY_ENTRIES) begin
+          out = (port_output[port] + step) % PORTS;
+        end else begin
+          // pick cells wait until every entry cell is requested, so that the pick order stays the enqueue order
+          if (dequeued[port] - round_dequeued[port] < RETRY_ENTRIES) begin
+            return -1;
+          end
+          out = (port_output[port] + RETRY_ENTRIES + 1 + 6 * ((step - RETRY_ENTRIES) % 3)) % PORTS;
+        end
       end
       default: begin
         out = port_output[port];
@@ -381,7 +404,8 @@ module xbs_tb;
       end
       ing_enq_valid[p] = offer_voq[p] >= 0;
       ing_enq_voq[p] = offer_voq[p] >= 0 ? VOQ_BITS'(offer_voq[p]) : VOQ_BITS'($urandom);
-      if (answer_serial[p].size() > 0 && answer_due[p][0] <= cycle) begin
+      if (answer_serial[p].size() > 0 && answer_due[p][0] <= cycle
+          && !(gap_percent > 0 && answer_beat[p] > 0 && int'($urandom_range(99)) < gap_percent)) begin
         ing_cell_valid[p] = 1'b1;
         ing_cell_data[p] = cell_beat(p, answer_voq[p][0], answer_serial[p][0], answer_beat[p]);
       end else begin
@@ -420,6 +444,7 @@ module xbs_tb;
 
     if (!axi_aresetn) begin
       axi_reset_edges++;
+      release_edges = 0;
       if (axi_judge && axi_reset_edges >= 4
           && (seen_awready !== 1'b0 || seen_wready !== 1'b0 || seen_arready !== 1'b0 || seen_bvalid !== 1'b0 || seen_rvalid !== 1'b0)) begin
         bench_fail($sformatf("cycle %0d: AXI ready or response valid during the AXI reset", cycle));
@@ -434,6 +459,16 @@ module xbs_tb;
       write_data_taken = 0;
       -> axi_tick;
       return;
+    end
+    if (release_edges >= 0) begin
+      release_edges++;
+      if (axi_judge && axi_reset_edges >= 4 && (seen_awready !== 1'b0 || seen_wready !== 1'b0 || seen_arready !== 1'b0)) begin
+        bench_fail($sformatf("cycle %0d: AXI ready %b%b%b at edge %0d after the AXI reset was released", cycle,
+                             seen_awready, seen_wready, seen_arready, release_edges));
+      end
+      if (release_edges == AXI_RELEASE_EDGES) begin
+        release_edges = -1;
+      end
     end
     if (!axi_judge) begin
       -> axi_tick;
@@ -923,6 +958,7 @@ module xbs_tb;
     latency_max = 6;
     backlog_cap = 8;
     offer_percent = 60;
+    gap_percent = 20;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     traffic_all(TRAFFIC_UNIFORM, 100);
@@ -930,6 +966,107 @@ module xbs_tb;
     if (u_model.blocked_sends == 0) begin
       bench_fail("backpressure: no cell met an output that was not ready");
     end
+  endtask
+
+  // every output is blocked until every entry of every port has been nacked twice, so each cell then
+  // leaves on a grant alone. Entry k of a port holds output start + k, and over eight rounds every
+  // entry holds every value of the output's low three bits.
+  task automatic entries_round(input int round, input bit with_picks);
+    int cls;
+    longint start;
+    int short_port;
+
+    cls = round % CLASSES;
+    sequence_length = RETRY_ENTRIES + (with_picks ? 12 : 0);
+    ready_mode = READY_MASK;
+    blocked_outputs = '1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      int pointer;
+      int low_bits;
+      pointer = u_model.pick_pointer[p][cls];
+      low_bits = (round + p) % 8;
+      port_output[p] = (pointer + (low_bits - pointer % 8 + 8) % 8 + 8 * (p % 2)) % PORTS;
+      port_class[p] = cls;
+      port_mode[p] = TRAFFIC_SEQUENCE;
+      port_budget[p] = sequence_length;
+      round_dequeued[p] = dequeued[p];
+    end
+
+    start = cycle;
+    do begin
+      @(posedge clk);
+      short_port = -1;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS && short_port < 0; p++) begin
+        if (port_budget[p] > 0 || offer_voq[p] >= 0 || u_model.entries_in_use(p) != RETRY_ENTRIES) begin
+          short_port = p;
+        end else begin
+          /*verilator unroll_disable*/
+          for (int k = 0; k < RETRY_ENTRIES; k++) begin
+            if (u_model.entry_sends(p, k) < 2) begin
+              short_port = p;
+            end
+          end
+        end
+      end
+    end while (short_port >= 0 && cycle - start < 3000);
+    if (short_port >= 0) begin
+      bench_report();
+      bench_fail($sformatf("entries round %0d: port %0d holds %0d entries and %0d cells to enqueue after %0d cycles, not all nacked twice",
+                           round, short_port, u_model.entries_in_use(short_port), port_budget[short_port], cycle - start));
+      return;
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < RETRY_ENTRIES; k++) begin
+        if (u_model.entry_output(p, k) != (port_output[p] + k) % PORTS) begin
+          bench_fail($sformatf("entries round %0d port %0d: entry %0d holds output %0d, expected %0d", round, p, k,
+                               u_model.entry_output(p, k), (port_output[p] + k) % PORTS));
+        end
+      end
+    end
+
+    // pick cells visible, then the outputs open
+    cycles(16);
+    drain(3000);
+    $display("cycle %0d: entries round %0d of class %0d done in %0d cycles", cycle, round, cls, cycle - start);
+  endtask
+
+  // a VOQ register of each port read while that port offers an enqueue in every cycle
+  task automatic reads_while_enqueuing();
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      int out;
+      int v;
+      out = (port_output[p] + p % RETRY_ENTRIES) % PORTS;
+      v = out * CLASSES + port_class[p];
+      if (u_model.voq_nacks[p][v] == 0) begin
+        bench_fail($sformatf("port %0d: VOQ %0d has no nacks to read back", p, v));
+      end
+      port_mode[p] = TRAFFIC_FIXED;
+      port_output[p] = (out + PORTS / 2) % PORTS;
+      port_class[p] = -1;
+      port_budget[p] = 20;
+      expect_read(voq_address(p, v, 1), u_model.voq_nacks[p][v], '1, RESP_OKAY,
+                  $sformatf("VOQ_NACKS[%0d][%0d] during enqueues", p, v));
+      if (ing_enq_valid[p] !== 1'b1) begin
+        bench_fail($sformatf("port %0d: enqueues stopped before the read was answered", p));
+      end
+    end
+    drain(4000);
+  endtask
+
+  task automatic run_entries();
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 40;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      entries_round(round, round < CLASSES);
+    end
+    reads_while_enqueuing();
   endtask
 
   // core reset right after a transfer was taken, with another transfer offered meanwhile
@@ -1116,6 +1253,72 @@ module xbs_tb;
     while (u_model.mode != MODE_RUN) @(posedge clk);
   endtask
 
+  // a core reset returns the matcher's pointers to 0. The lower port holds the output's grants up to
+  // the reset, and after it both ports wait on that output from the same slot, so the lower port must
+  // be granted first. A third send of a cell can only be a scheduled one.
+  task automatic matcher_after_reset(input int low_port, input int high_port, input int out);
+    longint asserted;
+    longint start;
+    int low_sends;
+    int high_sends;
+
+    latency_min = 3;
+    latency_max = 3;
+    ready_mode = READY_MASK;
+    blocked_outputs = '0;
+    blocked_outputs[out] = 1'b1;
+    port_mode[low_port] = TRAFFIC_FIXED;
+    port_output[low_port] = out;
+    port_class[low_port] = 1;
+    port_budget[low_port] = 1;
+    start = cycle;
+    do begin
+      @(posedge clk);
+    end while (!(u_model.entries_in_use(low_port) == 1 && u_model.entry_sends(low_port, 0) >= 4) && cycle - start < 2000);
+    if (u_model.entries_in_use(low_port) != 1 || u_model.entry_sends(low_port, 0) < 4) begin
+      bench_fail($sformatf("matcher reset: port %0d not granted output %0d before the reset", low_port, out));
+      return;
+    end
+
+    @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b0;
+    asserted = cycle;
+    core_cut_time_cycle = cycle;
+    core_cut_axi_edge = -1;
+    clear_ingress();
+    while (cycle < asserted + 24) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    while (u_model.mode != MODE_RUN) @(posedge clk);
+
+    port_mode[high_port] = TRAFFIC_FIXED;
+    port_output[high_port] = out;
+    port_class[high_port] = 1;
+    port_budget[low_port] = 1;
+    port_budget[high_port] = 1;
+    start = cycle;
+    low_sends = 0;
+    high_sends = 0;
+    while (low_sends < 3 && high_sends < 3 && cycle - start < 2000) begin
+      @(posedge clk);
+      low_sends = u_model.entries_in_use(low_port) == 1 ? u_model.entry_sends(low_port, 0) : 0;
+      high_sends = u_model.entries_in_use(high_port) == 1 ? u_model.entry_sends(high_port, 0) : 0;
+    end
+    if (low_sends == 0 || high_sends == 0 || u_model.entry_first_slot(low_port, 0) != u_model.entry_first_slot(high_port, 0)) begin
+      bench_fail($sformatf("matcher reset: ports %0d and %0d did not first send to output %0d in one slot", low_port, high_port, out));
+    end else if (low_sends < 3 && high_sends < 3) begin
+      bench_fail($sformatf("matcher reset: no grant of output %0d within %0d cycles", out, cycle - start));
+    end else if (low_sends < 3) begin
+      bench_fail($sformatf("matcher reset: port %0d granted output %0d ahead of port %0d after the core reset",
+                           high_port, out, low_port));
+    end
+    $display("cycle %0d: after the core reset, output %0d granted first to port %0d", cycle, out, low_sends >= 3 ? low_port : high_port);
+    port_mode[low_port] = TRAFFIC_OFF;
+    port_mode[high_port] = TRAFFIC_OFF;
+    drain(4000);
+  endtask
+
   task automatic run_core_reset();
     latency_min = 1;
     latency_max = 6;
@@ -1147,6 +1350,8 @@ module xbs_tb;
     if (slverr_reads == 0 || slverr_writes == 0) begin
       bench_fail($sformatf("core reset: %0d reads and %0d writes ended with SLVERR, expected one of each", slverr_reads, slverr_writes));
     end
+    traffic_off();
+    matcher_after_reset(3, 18, 21);
   endtask
 
   // AXI reset right after a VOQ read was taken, then a read of another VOQ in the first cycle after it
@@ -1377,6 +1582,7 @@ module xbs_tb;
       "workload": watchdog_cycles = 8000;
       "fast_ingress": watchdog_cycles = 5000;
       "hotspot": watchdog_cycles = 12000;
+      "entries": watchdog_cycles = 12000;
       default: watchdog_cycles = 10000;
     endcase
 
@@ -1392,6 +1598,7 @@ module xbs_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "registers": run_registers();
+      "entries": run_entries();
       "reset_order": run_reset_order();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
