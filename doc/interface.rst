@@ -22,7 +22,7 @@ Parameters
      - value
      - meaning
    * - ``RETRY_ENTRIES``
-     - 20 (accepted 6 to 24)
+     - 13 (accepted 6 to 24)
      - retry entries per port, set in ``xbs_pkg`` and never overridden at an instance
    * - ``STAGING_CELLS``
      - 3
@@ -314,14 +314,14 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously and released through a synchronizer. Two more register stages after the synchronizer make its assertion synchronous too. The AXI ready outputs fall first, at the first ``axi_aclk`` edge after the synchronized request, which is at most two ``clk`` cycles after it. The switching logic enters reset four ``clk`` cycles after the synchronized request, so after the last AXI handshake that can still have been made, and every partition enters reset in the same cycle. From then on every ingress ready output is 0 and no dequeue request, crossbar beat, crossbar select or egress summary is valid. Cells in flight are lost, so the ingress buffer, the crossbar and the egress reorder buffer are reset with the block.
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. Two more register stages after the synchronizer make its assertion synchronous too. The AXI ready outputs fall first, at the first ``axi_aclk`` edge after the synchronized request, which is at most two ``clk`` cycles after it. The switching logic enters reset four ``clk`` cycles after the synchronized request, so after the last AXI handshake that can still have been made, and every partition enters reset in the same cycle. From then on every ingress ready output is 0 and no dequeue request, crossbar beat, crossbar select or egress summary is valid. Cells in flight are lost, so the ingress buffer, the crossbar and the egress reorder buffer are reset with the block.
 
 After release each port clears its VOQ memory in 64 cycles. Until that ends, ``ing_cell_ready``, ``ing_enq_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay 0. A transfer that the AXI interface accepted before the core reset and had not answered completes with SLVERR (``0b10``) and read data 0, and a write that had not been applied is not applied. Register values return to their reset values.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-``axi_aresetn`` is asserted asynchronously and released through a synchronizer on ``axi_aclk`` with two more stages after it. It returns the AXI interface to idle, abandons any transfer in progress without a response, and holds every AXI ready and response-valid output at 0 until released. Registers keep their values and switching goes on. A register read that was sent to a partition before the reset gets its answer later, and that answer is dropped, so it never answers a later read.
+``axi_aresetn`` is asserted asynchronously and released through a two-flop synchronizer on ``axi_aclk`` with two more stages after it, so the AXI readies stay 0 for at least the first four ``axi_aclk`` edges after release. It returns the AXI interface to idle, abandons any transfer in progress without a response, and holds every AXI ready and response-valid output at 0 until released. Registers keep their values and switching goes on. A register read that was sent to a partition before the reset gets its answer later, and that answer is dropped, so it never answers a later read.
 
 Both resets
 ~~~~~~~~~~~
