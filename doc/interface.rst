@@ -217,7 +217,7 @@ Every cell sent is answered with ack (it won) or nack (it lost). An acknowledged
 Egress summary
 ~~~~~~~~~~~~~~
 
-For each output that took a cell in slot ``n``, ``egr_valid`` = 1 in cycle ``c4`` with the cell's ``egr_src_port``, ``egr_class``, ``egr_resend`` (1 if the cell had been nacked before) and ``egr_seq``. The cell number counts the dequeue requests of each VOQ of each port, from 0 after reset, modulo 64. A cell that waits for its grant can be overtaken by many later cells of its VOQ, which the egress reorder buffer holds behind it, so counting the cells between dequeue and delivery does not bound the numbers in use. The port therefore issues no dequeue request for a VOQ while one of its unacknowledged cells, in staging or in a retry entry, carries the number that the next cell of that VOQ would get. The class pointer then moves past that output as if it had been picked. The egress reorder buffer must be able to hold 63 cells of each VOQ of each port behind an older one, and it can put each VOQ's cells back in order from the number alone.
+For each output that took a cell in slot ``n``, ``egr_valid`` = 1 in cycle ``c4`` with the cell's ``egr_src_port``, ``egr_class``, ``egr_resend`` (1 if the cell had been nacked before) and ``egr_seq``. The cell number counts the dequeue requests of each VOQ of each port, from 0 after reset, modulo 64. A cell that waits for its grant can be overtaken by many later cells of its VOQ, which the egress reorder buffer holds behind it, so counting the cells between dequeue and delivery does not bound the numbers in use. The port therefore issues no dequeue request for a VOQ while one of its unacknowledged cells in a retry entry carries the number that the next cell of that VOQ would get. A staged cell is at most three requests old, so it can never carry that number. The class pointer then moves past that output as if it had been picked. The egress reorder buffer must be able to hold 63 cells of each VOQ of each port behind an older one, and it can put each VOQ's cells back in order from the number alone.
 
 Lookahead matcher
 ~~~~~~~~~~~~~~~~~

@@ -100,11 +100,15 @@ module xbs_port
   logic [BEAT_BITS-1:0]     read_data;
 
   // dequeue request, issued with the send decision once a staging cell is reserved
+  // and held back while an unacknowledged cell carries the number it would get
+  logic                entry_in_use;
+  logic                deq_ready;
   logic                deq_issue;
   logic                deq_valid_q;
   logic [VOQ_BITS-1:0] deq_voq_q;
 
-  assign deq_issue = active & phase[2] & pick_valid & (has_free | (send_valid & send_new));
+  assign deq_ready = active & phase[2] & pick_valid & (has_free | (send_valid & send_new));
+  assign deq_issue = deq_ready & ~entry_in_use;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -138,7 +142,7 @@ module xbs_port
     .cfg_voq          (cfg_voq),
     .cfg_result_valid (cfg_result_valid),
     .cfg_result_data  (cfg_result_data),
-    .deq_issue        (deq_issue),
+    .pick_used        (deq_ready),
     .pick_valid       (pick_valid),
     .pick_voq         (pick_voq),
     .pick_seq         (pick_seq)
@@ -193,7 +197,10 @@ module xbs_port
     .free_entry       (free_entry),
     .lookup_entry     (lookup_entry),
     .lookup_voq       (lookup_voq),
-    .lookup_seq       (lookup_seq)
+    .lookup_seq       (lookup_seq),
+    .check_voq        (pick_voq),
+    .check_seq        (pick_seq),
+    .seq_in_use       (entry_in_use)
   );
 
   xbs_send u_send (

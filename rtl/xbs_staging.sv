@@ -96,9 +96,13 @@ module xbs_staging
   logic [STAGING_CELLS-1:0] complete_q;
   logic [CELL_BITS-1:0]   tail;
   logic [CELL_BITS:0]     tail_sum;
+  logic [COUNT_WIDTH-1:0] count_left;
 
   assign tail_sum = head_q + count_q[CELL_BITS-1:0];
   assign tail = (tail_sum >= (CELL_BITS + 1)'(STAGING_CELLS)) ? CELL_BITS'(tail_sum - (CELL_BITS + 1)'(STAGING_CELLS)) : tail_sum[CELL_BITS-1:0];
+
+  // the reservation comes late, after the number guard, so it only selects
+  assign count_left = count_q - COUNT_WIDTH'(leave);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -110,7 +114,7 @@ module xbs_staging
       if (leave) begin
         head_q <= next_cell(head_q);
       end
-      count_q <= count_q + COUNT_WIDTH'(reserve) - COUNT_WIDTH'(leave);
+      count_q <= reserve ? count_left + 1'b1 : count_left;
       if (take) begin
         fill_beat_q <= fill_beat_q + 1'b1;
         if (fill_beat_q == 2'd3) begin

@@ -31,7 +31,11 @@ module xbs_tracker
 
   input  logic [RETRY_ENTRIES-1:0] lookup_entry,
   output logic [VOQ_BITS-1:0]      lookup_voq,
-  output logic [SEQ_BITS-1:0]      lookup_seq
+  output logic [SEQ_BITS-1:0]      lookup_seq,
+
+  input  logic [VOQ_BITS-1:0]      check_voq,
+  input  logic [SEQ_BITS-1:0]      check_seq,
+  output logic                     seq_in_use
 );
 
   localparam int N = RETRY_ENTRIES;
@@ -243,6 +247,17 @@ module xbs_tracker
   end
 
   assign nack_valid = (|answered) & ~rsp_ack_q;
+
+  // number guard, against every entry from its first send to its ack
+  logic [N-1:0] seq_match;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      seq_match[e] = ~free[e] & (voq[e] == check_voq) & (seq[e] == check_seq);
+    end
+  end
+
+  assign seq_in_use = |seq_match;
 
   // matcher requests, the byte of outputs for the next cycle
   logic [1:0] byte_index;

@@ -21,7 +21,7 @@ module xbs_voq
   output logic                  cfg_result_valid,
   output logic [COUNT_BITS-1:0] cfg_result_data,
 
-  input  logic                  deq_issue,
+  input  logic                  pick_used,
   output logic                  pick_valid,
   output logic [VOQ_BITS-1:0]   pick_voq,
   output logic [SEQ_BITS-1:0]   pick_seq
@@ -253,15 +253,18 @@ module xbs_voq
   assign pick_valid = pick_valid_q;
   assign pick_voq = pick_voq_q;
 
+  // a pick that the number guard holds back moves the pointer all the same
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer_q <= '0;
-    end else if (deq_issue) begin
+    end else if (pick_used) begin
       pointer_q[pick_voq_q[CLASS_BITS-1:0]] <= pick_voq_q[VOQ_BITS-1:CLASS_BITS] + 1'b1;
     end
   end
 
   // cell numbers, each VOQ clocked only at its own dequeue request
+  // the count moves in c-1 with the request on its pins, when the pick still holds the
+  // VOQ, to keep the number guard off the enables of the 128 counts
   logic [VOQS-1:0][SEQ_BITS-1:0] seq_q;
   logic [SEQ_BITS-1:0]           next_seq;
 
@@ -274,7 +277,7 @@ module xbs_voq
 
     xbs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset | (deq_issue & (pick_voq_q == v))),
+      .enable      (reset | (deq_valid & (pick_voq_q == v))),
       .test_enable (scan_en),
       .gated_clk   (seq_clk)
     );
