@@ -43,6 +43,7 @@ proc cell_figures {} {
   set cell_area 0.0
   set macro_area 0.0
   set tap_area 0.0
+  set fill_area 0.0
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -51,6 +52,8 @@ proc cell_figures {} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[string match TAPCELL* [$master getName]]} {
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      set fill_area [expr {$fill_area + $area}]
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -63,8 +66,8 @@ proc cell_figures {} {
   set core_area [expr {[$core dx] * [$core dy] / 1e6}]
   set use [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
   set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
-  return [format "cells %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\ntap_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.1f\nslvt_cells %d\nslvt_pct %.1f" \
-    $cells $cell_area $macro_area $tap_area $core_area $use $slvt $share]
+  return [format "cells %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\ntap_area_um2 %.1f\nfill_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.1f\nslvt_cells %d\nslvt_pct %.1f" \
+    $cells $cell_area $macro_area $tap_area $fill_area $core_area $use $slvt $share]
 }
 
 proc report_stage {name} {
@@ -85,4 +88,108 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.limits.rpt
   report_wns
   report_tns
+}
+
+# after the tree: setup at the slow corner, hold at the fast one, and the
+# shift mode, where scan_en is timed, for hold; port budgets follow the tree
+proc load_scenes {name} {
+  set slow {}
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+    lappend slow $lib
+  }
+  set fast {}
+  foreach lib $::env(FAST_LIB_FILES) {
+    if {$lib ni $slow} {
+      read_liberty $lib
+    }
+    lappend fast $lib
+  }
+  read_db $::build/$name.odb
+
+  set ::clock_tree_built 1
+  set_mode func
+  define_scene func_SS -mode func -liberty $slow
+  define_scene func_FF -mode func -liberty $fast
+  set_mode shift
+  define_scene shift_FF -mode shift -liberty $fast
+  foreach mode {func shift} {
+    set ::env(MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+  }
+  set_mode func
+
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal $::routing_layers -clock $::clock_layers
+}
+
+# worst slack and total negative slack of each scene, in ns
+proc scene_figures {} {
+  set lines {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach {side label} {max setup min hold} {
+      lappend lines [format "%s_wns_%s_ns %.4f" $label $name [expr {[sta::worst_slack -$side -scene $name] / 1000.0}]]
+      lappend lines [format "%s_tns_%s_ns %.4f" $label $name [expr {[sta::total_negative_slack -$side -scene $name] / 1000.0}]]
+    }
+  }
+  join $lines \n
+}
+
+# latency of the registers at each scene, their spread, and how far the
+# registers on port paths lie from the mean
+proc clock_figures {clock} {
+  set ports {}
+  foreach cell [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
+    lappend ports [get_full_name $cell]
+  }
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    lappend ports [get_full_name $cell]
+  }
+  set ports [lsort -unique $ports]
+
+  set lines {}
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    set counted 0
+    dict for {pin time} $pins {
+      if {[get_full_name [get_cells -of_objects $pin]] in $ports} {
+        set worst [expr {max($worst, abs($time - $mean))}]
+        incr counted
+      }
+    }
+    lappend lines [format "latency_%s_ps min %.1f mean %.1f max %.1f" $scene \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    lappend lines [format "port_registers_%s %d furthest_from_mean_ps %.1f" $scene $counted $worst]
+  }
+  join $lines \n
+}
+
+# figures, timing of every scene and the clock
+proc report_scenes {name} {
+  set out $::reports/$name
+  set figures [join [list [cell_figures] [scene_figures] [clock_figures clk]] \n]
+  puts $figures
+  set file [open $out.figures w]
+  puts $file $figures
+  close $file
+
+  set file $out.timing.rpt
+  report_check_types -max_delay -min_delay > $file
+  foreach scene [sta::scenes] {
+    set scene [$scene name]
+    foreach side {max min} {
+      report_checks -path_delay $side -scenes $scene -group_path_count 20 -format end >> $file
+      report_checks -path_delay $side -scenes $scene -group_path_count 3 -format full_clock \
+        -fields {slew capacitance fanout} -digits 1 >> $file
+    }
+  }
+  report_clock_skew > $out.clock.rpt
+  report_clock_skew -hold >> $out.clock.rpt
+  report_clock_latency >> $out.clock.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.limits.rpt
 }

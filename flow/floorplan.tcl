@@ -53,7 +53,9 @@ if {$channel_width < 4.0} {
   error "retry channel of $channel_width um is too narrow"
 }
 set row_top [snap_down [expr {$core_top - $north_strip - $retry_height}] $macro_grid_y]
-set row_bottom [expr {$row_top - $retry_height}]
+# the rows stand apart, since a pin at the top of a lower macro can't be
+# reached right under the obstruction of the one above it
+set row_bottom [snap_down [expr {$row_top - $retry_height - $retry_row_gap}] $macro_grid_y]
 set pair_west $core_margin
 set pair_east [expr {$core_right - 2 * $retry_width - $channel_width}]
 set retry_places [dict create \
@@ -71,14 +73,16 @@ foreach port {0 1 2 3} {
 }
 
 # VOQ SRAMs: flush with the west and east core edges at mid height of the
-# logic below the retry rows, pins facing the pick logic
+# logic below the retry rows, pins facing the pick logic. Both stay on the
+# macro grid, because the macro is 28 um tall, which is no whole number of
+# M4 tracks, and pins off the tracks can't be reached.
 set voq [macros_by_port $voq_master]
 set voq_master_obj [[ord::get_db] findMaster $voq_master]
 set voq_width [expr {[$voq_master_obj getWidth] / 1000.0}]
 set voq_height [expr {[$voq_master_obj getHeight] / 1000.0}]
 set voq_middle [expr {($core_margin + $row_bottom) / 2.0}]
 set voq_upper [snap_down $voq_middle $macro_grid_y]
-set voq_lower [expr {$voq_upper - $voq_height}]
+set voq_lower [snap_down [expr {$voq_upper - $voq_height}] $macro_grid_y]
 set voq_places [dict create \
   0 [list $core_margin $voq_upper MY] 1 [list $core_margin $voq_lower MY] \
   2 [list [expr {$core_right - $voq_width}] $voq_upper R0] \

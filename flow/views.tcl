@@ -3,11 +3,28 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(VIEW_SOURCE)
 
+# a routed source has its clock tree and its wires
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 # views leave out the neighbours' drivers, since the top times its own
 set ::env(TIMING_VIEW) 1
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $::env(VIEW_LIB)
 if {$::env(CORNER) eq "SS"} {

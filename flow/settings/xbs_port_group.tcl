@@ -1,8 +1,10 @@
 # floorplan
 # 60% with the SRAMs once the tree and repair have added 10% to the cells of
-# the scan netlist at 13 retry entries
+# the scan netlist at 13 retry entries; the routed layout measured 60.3% at
+# 240 um and the number guard came after it, so the height is 245.76 um, a
+# multiple of the 0.192 um track step
 set die_width 85.0
-set die_height 240.0
+set die_height 245.76
 set core_margin 1.08
 set site asap7sc7p5t
 set routing_layers M2-M6
@@ -13,7 +15,8 @@ set retry_master fakeram7_128x64
 set voq_master fakeregfile_64x64
 set north_strip 12.96
 set macro_halo 1.0
-set channel_density 60
+set retry_row_gap 1.0
+set channel_density 80
 set macro_grid_y 2.16
 
 # pins
@@ -43,3 +46,29 @@ set sram_strap_offset 1.0
 set place_density uniform
 set scan_column_width 10.0
 set setup_margin 0
+
+# clock tree, in ps; the platform's clock wire estimate is far above M5's
+set clock_wire_layer M5
+set clock_max_skew 30
+
+# SRAMs are clocked ahead of the registers, which their 50 ps hold and the
+# setup slack of their inputs allow; their gates tap the tree within reach
+set sram_clock_advance 50
+set sram_gate_cell ICGx8DC_ASAP7_75t_L
+set sram_branch_cell BUFx4f_ASAP7_75t_L
+set sram_branch_delay 60
+set sram_tap_reach 60
+
+# repair after the tree and at global route, in ps; port buffers are LVT,
+# where the tool alone picks SLVT
+set port_buffer_cell BUFx3_ASAP7_75t_L
+set setup_margin_tree 10
+set setup_margin_route 5
+set hold_margin 5
+set hold_buffer_percent 30
+
+# routing; the pin escapes of the retry SRAMs and the nets of the lower
+# pairs take nearly every vertical track in the upper retry channels, so the
+# vertical layers keep no reserve, while M2 keeps room for pin access
+set route_adjustments {M2 0.30 M3 0.0 M4 0.10 M5 0.0 M6 0.05}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
