@@ -4,11 +4,28 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF_FILE)
 
 # partitions, pins and the band's cell density; the supply mesh would hide it
-save_image -width $::env(IMAGE_WIDTH) \
-  -display_option {Layers/* false} \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  -display_option {{Heat Maps/Placement Density} true} \
-  -display_option {{Misc/Scale bar} true} \
-  $::env(IMAGE)
+set options {
+  {Layers/* false}
+  {Nets/Power false}
+  {Nets/Ground false}
+  {Instances/Physical/* false}
+  {{Heat Maps/Placement Density} true}
+  {{Misc/Scale bar} true}
+}
+
+# routing: signal and clock wires on every layer, without fill and supplies
+if {[info exists ::env(PICTURE)] && $::env(PICTURE) eq "routing"} {
+  set options {
+    {Layers/* true}
+    {Nets/Power false}
+    {Nets/Ground false}
+    {Instances/Physical/* false}
+    {{Misc/Scale bar} true}
+  }
+}
+
+set display {}
+foreach option $options {
+  lappend display -display_option $option
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$display $::env(IMAGE)

@@ -95,7 +95,7 @@ proc chain_step {net chain synchronizer} {
   lassign $synchronizer gate first second
   set frontier [list $net]
   set visited [dict create [$net getName] 1]
-  for {set depth 0} {$depth <= 16 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth <= $::scan_link_depth && [llength $frontier] > 0} {incr depth} {
     set following {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {

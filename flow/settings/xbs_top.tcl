@@ -63,8 +63,34 @@ set scan_chains 8
 set scan_synchronizers {0 u_core_sync 1 u_axi_sync 2 u_divider_sync}
 set scan_column_width 2.5
 
+# buffers a chain link may pass; the return from u_pg7 to the synchronizers
+# spans the band and took 29 repeaters in the narrow outline
+set scan_link_depth 64
+
 # placement
 set egress_registers u_egress_out.*
 set egress_width 40.0
 set place_density 0.30
 set setup_margin 0
+
+# clock tree, in ps; the wire layer serves the shared scene set-up, since
+# the stages estimate from the extraction rules
+set clock_wire_layer M5
+set clock_max_skew 30
+
+# the band's register mean must come within this window of the partitions'
+# latest registers, which lie near their mean
+set partition_window 30
+
+# repair after the tree and at global route, in ps; hold repair pads only
+# the ends under the margin, since by default it also pads ends that meet
+# it, which took 5,000 buffers at global route
+set port_buffer_cell BUFx3_ASAP7_75t_L
+set setup_margin_tree 10
+set setup_margin_route 5
+set hold_margin 5
+set hold_buffer_percent 30
+
+# routing and fill
+set route_adjustments {M2 0.30 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.05}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

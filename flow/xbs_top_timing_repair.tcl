@@ -1,0 +1,44 @@
+source flow/common.tcl
+source flow/xbs_top_scan_chains.tcl
+source flow/xbs_top_nets.tcl
+load_scenes 6_clock_tree
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# a buffer at every port of the band's own logic; a port that has a lone
+# buffer keeps it. Ports wired straight to a partition pin keep the
+# partition's port register, and their nets stay untouched by every repair,
+# since the database keeps the mark.
+set straight [straight_nets]
+set buffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1
+      && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend buffered $net
+  }
+}
+foreach net [concat $straight $buffered] {
+  $net setDoNotTouch 1
+}
+buffer_ports -buffer_cell $port_buffer_cell
+foreach net $buffered {
+  $net setDoNotTouch 0
+}
+puts "ports wired straight to a partition: [llength $straight], already buffered: [llength $buffered]"
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin_tree
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+connect_supplies
+trace_scan_chains
+
+estimate_parasitics -placement
+report_scenes 7_timing_repair
+save_stage 7_timing_repair
