@@ -5,8 +5,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-.PHONY: all synth-pg floorplan-pg pdn-pg scan-pg global-place-pg place-pg picture-pg views-pg clean-pg FORCE
-all: place-pg
+.PHONY: all synth-pg floorplan-pg pdn-pg scan-pg global-place-pg place-pg clock-tree-pg timing-repair-pg \
+  global-route-pg route-pg final-pg gds-pg picture-pg route-picture-pg views-pg clean-pg FORCE
+all: gds-pg
 
 # slow corner libraries, lvt first since it gives the flops and clock buffers
 VT_MAIN := LVT
@@ -58,10 +59,12 @@ PG_SETTINGS := flow/settings/$(PG).tcl
 PG_SYNTH_LIBS := $(call slow_libs,$(VT_MAIN)) $(MACRO_LIBS)
 PG_SYNTH_LEFS := $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(MACRO_LEFS)
 PG_LIBS := $(call slow_libs,$(VT_MAIN)) $(call slow_libs,$(VT_REPAIR)) $(MACRO_LIBS)
+PG_FAST_LIBS := $(call corner_libs,$(VT_MAIN),FF) $(call corner_libs,$(VT_REPAIR),FF) $(MACRO_LIBS)
 PG_LEFS := $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(call cell_lef,$(VT_REPAIR)) $(MACRO_LEFS)
 
 PG_NETLIST := $(PG_DIR)/synth.v
-PG_STAGES := 1_floorplan 2_pdn 3_scan_replace 4_global_place 5_detail_place
+PG_STAGES := 1_floorplan 2_pdn 3_scan_replace 4_global_place 5_detail_place \
+  6_clock_tree 7_timing_repair 8_global_route 9_detail_route final
 
 synth-pg: $(PG_NETLIST)
 floorplan-pg: $(PG_DIR)/1_floorplan.odb
@@ -69,7 +72,14 @@ pdn-pg: $(PG_DIR)/2_pdn.odb
 scan-pg: $(PG_DIR)/3_scan_replace.odb
 global-place-pg: $(PG_DIR)/4_global_place.odb
 place-pg: $(PG_DIR)/5_detail_place.odb
+clock-tree-pg: $(PG_DIR)/6_clock_tree.odb
+timing-repair-pg: $(PG_DIR)/7_timing_repair.odb
+global-route-pg: $(PG_DIR)/8_global_route.odb
+route-pg: $(PG_DIR)/9_detail_route.odb
+final-pg: $(PG_DIR)/final.odb
+gds-pg: $(PG_DIR)/final.gds
 picture-pg: $(PG_DIR)/place.png
+route-picture-pg: $(PG_DIR)/route.png
 
 $(PG_DIR)/synth.stamp: FORCE
 	$(call stamp,$(PG_RTL) $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl tools/synth.tcl,$(SYNTH_VERSION) $(PG) $(PG_RTL) $(PG_SYNTH_LIBS) $(PG_SYNTH_LEFS) $(DONT_USE_SYNTH) $(SYNTH_EFFORT))
@@ -96,11 +106,21 @@ pg_prev_2_pdn := $(PG_DIR)/1_floorplan.odb
 pg_prev_3_scan_replace := $(PG_DIR)/2_pdn.odb
 pg_prev_4_global_place := $(PG_DIR)/3_scan_replace.odb
 pg_prev_5_detail_place := $(PG_DIR)/4_global_place.odb
+pg_prev_6_clock_tree := $(PG_DIR)/5_detail_place.odb
+pg_prev_7_timing_repair := $(PG_DIR)/6_clock_tree.odb
+pg_prev_8_global_route := $(PG_DIR)/7_timing_repair.odb
+pg_prev_9_detail_route := $(PG_DIR)/8_global_route.odb
+pg_prev_final := $(PG_DIR)/9_detail_route.odb
 pg_script_1_floorplan := flow/floorplan.tcl
 pg_script_2_pdn := flow/pdn.tcl
 pg_script_3_scan_replace := flow/scan_replace.tcl
 pg_script_4_global_place := flow/global_place.tcl
 pg_script_5_detail_place := flow/detail_place.tcl
+pg_script_6_clock_tree := flow/clock_tree.tcl
+pg_script_7_timing_repair := flow/timing_repair.tcl
+pg_script_8_global_route := flow/global_route.tcl
+pg_script_9_detail_route := flow/detail_route.tcl
+pg_script_final := flow/fill.tcl
 
 $(PG_DBS): export DESIGN := $(PG)
 $(PG_DBS): export BUILD_DIR := $(PG_DIR)
@@ -108,6 +128,7 @@ $(PG_DBS): export SETTINGS := $(PG_SETTINGS)
 $(PG_DBS): export NETLIST := $(PG_NETLIST)
 $(PG_DBS): export SDC_FILE := $(PG_SDC)
 $(PG_DBS): export LIB_FILES := $(PG_LIBS)
+$(PG_DBS): export FAST_LIB_FILES := $(PG_FAST_LIBS)
 $(PG_DBS): export LEF_FILES := $(PG_LEFS)
 $(PG_DBS): export DONT_USE_CELLS := $(DONT_USE_LAYOUT)
 $(PG_DBS): export PLATFORM_DIR := $(PLATFORM_DIR)
@@ -116,20 +137,38 @@ $(PG_DBS): export THREADS := $(THREADS)
 .SECONDARY:
 .SECONDEXPANSION:
 $(PG_DIR)/%.stamp: FORCE | $$(pg_prev_$$*)
-	$(call stamp,$(pg_prev_$*) $(pg_script_$*) flow/common.tcl $(PG_SETTINGS) $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(PG) $(PG_LIBS) $(PG_LEFS) $(DONT_USE_LAYOUT))
+	$(call stamp,$(pg_prev_$*) $(pg_script_$*) flow/common.tcl $(PG_SETTINGS) $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(PG) $(PG_LIBS) $(PG_FAST_LIBS) $(PG_LEFS) $(DONT_USE_LAYOUT))
 
 $(PG_DIR)/%.odb: $(PG_DIR)/%.stamp
 	@mkdir -p $(PG_DIR)/logs $(PG_DIR)/reports
 	$(call run_router,$(pg_script_$*),$(PG_DIR)/logs/$*.log)
 
-# layout picture, drawn by OpenROAD from the DEF
+# layout pictures, drawn by OpenROAD from the DEF
 $(PG_DIR)/place.png: $(PG_DIR)/5_detail_place.odb flow/picture.tcl
 	DEF_FILE=$(PG_DIR)/5_detail_place.def LEF_FILES="$(PG_LEFS)" IMAGE=$@ IMAGE_WIDTH=200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PG_DIR)/logs/picture.log 2>&1
 
+$(PG_DIR)/route.png: $(PG_DIR)/final.odb flow/picture.tcl
+	DEF_FILE=$(PG_DIR)/final.def LEF_FILES="$(PG_LEFS)" IMAGE=$@ IMAGE_WIDTH=600 PICTURE=routing QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PG_DIR)/logs/route_picture.log 2>&1
+
+# layout merged by KLayout with the cells' GDS; the SRAMs have none and stay
+# empty cells, which sign-off takes as black boxes
+PG_GDS_FILES := $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,$(addsuffix _220121a.gds,$(patsubst %VT,%,$(VT_MAIN) $(VT_REPAIR))))
+PG_GDS_EMPTY := fake.*
+
+$(PG_DIR)/gds.stamp: FORCE | $(PG_DIR)/final.odb
+	$(call stamp,$(PG_DIR)/final.def flow/stream.py $(PG_GDS_FILES) $(PG_LEFS),$(shell klayout -v) $(PG_GDS_EMPTY))
+
+$(PG_DIR)/final.gds: $(PG_DIR)/gds.stamp
+	klayout -zz -r flow/stream.py -rd def_file=$(PG_DIR)/final.def -rd lef_files="$(PG_LEFS)" \
+	  -rd gds_files="$(PG_GDS_FILES)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd allow_empty='$(PG_GDS_EMPTY)' -rd out_file=$@ > $(PG_DIR)/logs/stream.log 2>&1 \
+	  || { tail -20 $(PG_DIR)/logs/stream.log; rm -f $@; exit 1; }
+
 # views for the top: abstract and one timing view a corner, each corner in a
 # session of its own so that the fast view keeps its own clock-to-output
-PG_VIEW_SOURCE ?= $(PG_DIR)/5_detail_place.odb
+PG_VIEW_SOURCE ?= $(PG_DIR)/final.odb
 PG_CORNERS := SS TT FF
 PG_VIEWS := $(addprefix $(PG_DIR)/$(PG)_,$(addsuffix .lib,$(PG_CORNERS)))
 views-pg: $(PG_VIEWS) $(PG_DIR)/$(PG).lef
@@ -154,6 +193,8 @@ clean-pg:
 
 # top level, after the partition whose views it reads
 include tools/top.mk
+include tools/eqcheck.mk
+include tools/checks.mk
 
 # floorplan and scan check of each placed level
 check_lefs = $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(call cell_lef,$(VT_REPAIR))
@@ -163,24 +204,32 @@ LEVEL=$(1) VARIANT=$(2) DEF_FILE=$(3) SETTINGS=flow/settings/$(1).tcl LEF_FILES=
 @grep -v '^\[INFO' $(5) | grep -v '^  '
 endef
 
-.PHONY: check-floorplan
-check-floorplan: place-pg views-pg
+.PHONY: check-floorplan check-flow
+check-floorplan: gds-pg views-pg
 	$(MAKE) place-top
 	$(MAKE) OUTLINE=narrow place-top
 	@mkdir -p $(BUILD)/checks
-	$(call floorplan_check,$(PG),base,$(PG_DIR)/5_detail_place.def,$(MACRO_LEFS),$(BUILD)/checks/floorplan_$(PG).log)
+	$(call floorplan_check,$(PG),base,$(PG_DIR)/final.def,$(MACRO_LEFS),$(BUILD)/checks/floorplan_$(PG).log)
 	$(call floorplan_check,$(TOP),base,$(TOP_DIR)/5_detail_place.def,$(PG_DIR)/$(PG).lef,$(BUILD)/checks/floorplan_$(TOP).log)
 	$(call floorplan_check,$(TOP),narrow,$(TOP_DIR)/narrow/5_detail_place.def,$(PG_DIR)/$(PG).lef,$(BUILD)/checks/floorplan_$(TOP)_narrow.log)
 
-# continuous integration: the sources against the limits, the bench, then the
-# flow at full size as far as it goes, held to the constraints and floorplan
+# router markers and slack of the last stage that each level reaches
+check-flow: gds-pg
+	python3 checks/flow_results.py $(PG) $(PG_DIR)/reports/final.figures $(PG_DIR)/reports/final.drc.rpt signoff/pending
+
+# continuous integration: the sources against the limits, the bench and its
+# mutants, beside the flow at full size as far as it goes, held to the
+# constraints, the floorplan and the RTL
 .PHONY: ci ci-sources ci-flow
-ci: ci-sources ci-flow
+ci:
+	$(MAKE) -j 2 ci-sources ci-flow
 
 ci-sources:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4
 	signoff run signoff/$(PG).toml --only lock,design
 
-ci-flow: check-floorplan
-	signoff run signoff/$(PG).toml --early $(PG_DIR)/5_detail_place.def
+ci-flow: check-floorplan check-flow
+	signoff run signoff/$(PG).toml --early $(PG_DIR)/final.def
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/5_detail_place.def
+	$(MAKE) equiv-pg EQUIV_PG_SOURCE=$(PG_DIR)/final.odb
+	$(MAKE) equiv-top
