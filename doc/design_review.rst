@@ -62,11 +62,11 @@ The implementation plan was reviewed once before any design work, from the speci
    * - Four ports to one output leave rejected cells undelivered. When an entry could be resent speculatively again and again, the grant for it could reach its port in each case while the entry was in flight, so the grant went unused and the resend lost again.
      - high
      - An entry is resent speculatively at most once and then waits for a grant.
-     - ``test=busy_output`` with four ports and ``test=hotspot``, which check each cell against the delivery bound.
+     - ``test=hotspot`` with four ports of two entries each and with all ports, and ``test=entries``, which check each cell against the delivery bound, and the protocol model's delivery bound.
    * - Egress summary can't restore cell order. A rejected cell is overtaken by later cells of its VOQ, and source port, class and the resend flag do not tell the reorder buffer which of two cells came first.
      - high
-     - Each port numbers the cells of a VOQ at dequeue, 6 bits modulo 64, carried on ``res_req_seq`` and ``egr_seq``. At most 27 cells of a port are outstanding (at 24 entries), below half of 64.
-     - ``test=uniform`` and ``test=busy_output``, which check ``egr_seq`` of each delivered cell against its dequeue order.
+     - Each port numbers the cells of a VOQ at dequeue, 6 bits modulo 64, carried on ``res_req_seq`` and ``egr_seq``. The protocol model then showed that counting outstanding cells is not enough: a cell that waits for its grant can be overtaken by 63 later cells of its VOQ held at the egress, and the next number repeats its own. A VOQ therefore takes no dequeue while one of its retry entries carries the number that its next cell would get.
+     - ``test=uniform`` and ``test=busy_output``, which check ``egr_seq`` of each delivered cell against its dequeue order, and the protocol model (``make model``) with the guard on and, as a seeded fault, off.
    * - A port never uses more than two retry entries. Two rejected entries resent in turn, one per slot, filled every slot and kept new cells out.
      - medium
      - The same limit of one speculative resend per entry. The slots without a usable grant then carry new cells while entries are free.
