@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, before the clock tree (ideal clocks), in mode ``func``. Hold is not judged before the clock tree. Overflow comes from a trial global route where one was made. No level has been routed, so there is no DRC count yet.
+One row per run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, before the clock tree (ideal clocks), in mode ``func``. Hold is not judged before the clock tree. Overflow comes from a trial global route where one was made. Router violations are the detailed router's own count.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +66,23 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - not run
      - 6,282
      - :doc:`top_placement`
+   * - ``pg-route-240``
+     - partition, 85 x 240 um, before the number guard
+     - GDS, sign-off groups placement, routing, slack, clocks, electrical
+     - +71 (sign-off, extracted)
+     - 0
+     - +8.6 ps at FF
+     - none
+     - 0
+     - 7,948
+     - :doc:`partition_route`
+   * - ``pg-route-245``
+     - partition, 85 x 245.76 um, with the number guard
+     - GDS and views
+     - +99 (flow, extracted)
+     - 0
+     - +6.5 ps at FF
+     - none
+     - 0
+     - 7,894
+     - :doc:`partition_route`
