@@ -270,11 +270,11 @@ Cells flow from the ingress buffer on the south edge to the crossbar on the nort
    * - item
      - size or position
    * - base outline
-     - 784 x 292 um (first estimate 784 x 261 um)
+     - 784 x 297 um (first estimate 784 x 261 um)
    * - narrow outline
-     - 744 x 292 um (first estimate 744 x 261 um)
+     - 744 x 297 um (first estimate 744 x 261 um)
    * - partition
-     - 85 x 240 um (first estimate 85 x 210 um)
+     - 85 x 245.76 um (first estimate 85 x 210 um)
    * - partition ``u_pgk``
      - lower left corner at x = 12.096 + 91.008k, y = 4.032 um
    * - channels between partitions
@@ -307,14 +307,14 @@ The partition area is set by its SRAM footprint, taken from the macro outlines i
 
 At the first estimate of 85 x 210 um (17,850 um2) the partition would have started at 55% and grown to 60%. With 6 um channels and the edge strips of "Row and outline", 85 um is about the widest partition that the narrow outline admits, so any further area would come from height.
 
-The cell numbers were added after the cell estimate. They cost 3,072 count flops per partition (4 ports x 128 VOQs x 6 bits) and about 550 more in the tracker entries and staging. The first synthesis at 20 entries gave 38,515 cells and 6,803 um2 of cells. At 13 entries it gave 34,228 cells and 6,128 um2, and scan replacement adds about 990 um2. With 10% growth over the scan netlist for the clock tree and repair, 89 um2 of taps and the SRAM footprint, the partition holds about 11,750 um2, so 60% needs a core of about 19,600 um2. The width stays at 85 um, so the partition became 85 x 240 um, and placement measured 57.2% (run ``pg-place-13`` in the run records). The row x positions and the height are kept on multiples of the M3 to M6 track pitches, so that the partitions' pins fall on the top's tracks.
+The cell numbers were added after the cell estimate. They cost 3,072 count flops per partition (4 ports x 128 VOQs x 6 bits) and about 550 more in the tracker entries and staging. The first synthesis at 20 entries gave 38,515 cells and 6,803 um2 of cells. At 13 entries it gave 34,228 cells and 6,128 um2, and scan replacement adds about 990 um2. With 10% growth over the scan netlist for the clock tree and repair, 89 um2 of taps and the SRAM footprint, the partition holds about 11,750 um2, so 60% needs a core of about 19,600 um2. The width stays at 85 um, so the partition became 85 x 240 um, and placement measured 57.2% (run ``pg-place-13`` in the run records). The routed layout then measured 60.3% (run ``pg-route-240``), and the per-VOQ number guard added about 1,000 cells after it, so the partition grew once more to 85 x 245.76 um, which routed at 58.5% (run ``pg-route-245``). The row x positions and the height are kept on multiples of the M3 to M6 track pitches, so that the partitions' pins fall on the top's tracks.
 
 Inside a partition the eight retry SRAMs stand in two rows of four near the north edge. Each port's two SRAMs form a pair that faces a shared channel, the west one mirrored (MY) and the east one unrotated (R0), because the macro's pins are on one side edge. The pairs take 4 x 16.72 = 66.9 um of the 85 um width, and retry data runs straight north to the beat port registers. The VOQ SRAMs sit in the middle next to the pick logic. The ingress port registers and staging buffers sit along the south edge, the request, response and beat port registers along the north edge. The SRAMs block M1 to M4, so the partition routes over them on M5 and M6.
 
 Row and outline
 ~~~~~~~~~~~~~~~
 
-Eight partitions and seven channels take 8 x 85 + 7 x 6 = 722 um. Starting at x = 12 um the row ends at 734 um, which leaves 10 um east of ``u_pg7`` inside the narrow outline for the scan return to the band. The west strip of 12 um carries the west pins below the band and the scan inputs to ``u_pg0``. The narrow width of 744 um must lie within 95% of the base width, and 0.95 x 784 = 744.8 um. The height is 4.032 + 240 + 47 = 291.03 um, rounded up to 292 um, so the base outline is 784 / 292 = 2.7 times as wide as it is tall (3.0 at the first estimate of 261 um). The row's center, at x = 373 um, lies within 1 um of the center of the narrow outline, and the resolver, the matcher and the crossbar select pins stay there in both revisions.
+Eight partitions and seven channels take 8 x 85 + 7 x 6 = 722 um. Starting at x = 12 um the row ends at 734 um, which leaves 10 um east of ``u_pg7`` inside the narrow outline for the scan return to the band. The west strip of 12 um carries the west pins below the band and the scan inputs to ``u_pg0``. The narrow width of 744 um must lie within 95% of the base width, and 0.95 x 784 = 744.8 um. The height is 4.032 + 245.76 + 47 = 296.79 um, rounded up to 297 um, so the base outline is 784 / 297 = 2.6 times as wide as it is tall (3.0 at the first estimate of 261 um). The row's center, at x = 373 um, lies within 1 um of the center of the narrow outline, and the resolver, the matcher and the crossbar select pins stay there in both revisions.
 
 Band
 ~~~~
@@ -379,8 +379,8 @@ Block pins on the north and south edges sit straight above and below the partiti
      - 2.0 on M4, 1.5 on M6
    * - block west, AXI4-Lite (114), clocks, resets, ``test_mode``, scan
      - 136
-     - 292 um
-     - 2.1 um
+     - 297 um
+     - 2.2 um
      - 44 on M4
    * - partition north (516 beats, 84 request, 28 response, 56 matcher, 31 ``cfg_``, ``rst_n``, ``slot_start``)
      - 717 and ``clk``
@@ -405,7 +405,7 @@ The kit's placeholder SRAM Liberty charges 1.345 pJ on each rise and fall of a c
 
 Gating cannot bring a busy port under budget. At full rate a port sends a cell in each slot, and each send occupies all four cycles of its retry SRAM window, so the sustained workload clocks the retry SRAMs in every cycle. These figures rest on the placeholder model and are estimates. A macro above its budget stays listed with its figure and this cause.
 
-Over one partition the SRAMs draw 8 x 2.0 + 4 x 2.5 = 26 mW at their budgets and about 35.6 mW on the placeholder model, 1.28 to 1.75 W/mm2 over the partition's 20,400 um2 (estimate on the placeholder model).
+Over one partition the SRAMs draw 8 x 2.0 + 4 x 2.5 = 26 mW at their budgets and about 35.6 mW on the placeholder model, 1.28 to 1.75 W/mm2 over the partition's 20,890 um2 (estimate on the placeholder model).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
