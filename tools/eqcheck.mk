@@ -19,16 +19,16 @@ equiv_comma := ,
 equiv_list = [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(1)))]
 
 # netlist of a database: $(1) libraries, $(2) log
-define write_netlist
+define equiv_write_netlist
 @mkdir -p $(dir $(2))
 LIB_FILES="$(1)" NETLIST_SOURCE=$< LAYOUT_NETLIST=$@ $(call run_router,flow/write_netlist.tcl,$(2))
 endef
 
 $(EQUIV_PG_NETLIST): $(EQUIV_PG_SOURCE) flow/write_netlist.tcl
-	$(call write_netlist,$(PG_LIBS),$(EQUIV_PG_DIR)/write_netlist.log)
+	$(call equiv_write_netlist,$(PG_LIBS),$(EQUIV_PG_DIR)/write_netlist.log)
 
 $(EQUIV_TOP_NETLIST): $(EQUIV_TOP_SOURCE) flow/write_netlist.tcl
-	$(call write_netlist,$(TOP_LIBS),$(EQUIV_TOP_DIR)/write_netlist.log)
+	$(call equiv_write_netlist,$(TOP_LIBS),$(EQUIV_TOP_DIR)/write_netlist.log)
 
 # reference from the RTL without the scan outputs: $(1) folder, $(2) top,
 # $(3) options, $(4) sources, $(5) synthesis stages
