@@ -86,3 +86,13 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 0
      - 7,894
      - :doc:`partition_route`
+   * - ``top-route-trial``
+     - top, 784 x 297 um, with the routed partition's views
+     - GDS, trial of the stages still being brought up
+     - +71 (flow, extracted)
+     - 0
+     - -33 ps at SS, -24 ps at FF (TNS -25 and -14 ps)
+     - none reported
+     - 0
+     - 6,438
+     - :doc:`top_route_trial`
