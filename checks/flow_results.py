@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Holds the flow's last reports of a level to zero router violations and no negative slack."""
+import math
 import sys
 from pathlib import Path
 
@@ -26,15 +27,20 @@ def main():
             print(f"FAIL {level}: missing input {path}")
             return 1
 
+    # a slack line with a unit, a missing value or a nan is as bad as a word
     slacks = {}
     for line in figures.read_text().splitlines():
         fields = line.split()
-        if len(fields) == 2 and "_wns_" in fields[0]:
-            try:
-                slacks[fields[0]] = float(fields[1])
-            except ValueError:
-                print(f"FAIL {level}: cannot parse '{line}'")
-                return 1
+        if not fields or "_wns_" not in fields[0]:
+            continue
+        try:
+            value = float(fields[1]) if len(fields) == 2 else math.nan
+        except ValueError:
+            value = math.nan
+        if not math.isfinite(value):
+            print(f"FAIL {level}: cannot parse '{line}'")
+            return 1
+        slacks[fields[0]] = value
     if not any(name.startswith("setup_") for name in slacks) or not any(name.startswith("hold_") for name in slacks):
         print(f"FAIL {level}: no setup or hold slack in {figures}")
         return 1

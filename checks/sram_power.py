@@ -6,6 +6,8 @@ import os
 import sys
 
 BUDGETS_MW = {"fakeram7_128x64": 2.0, "fakeregfile_64x64": 2.5}
+# instances in one partition: two retry copies and one voq memory in each of four ports
+INSTANCES = {"fakeram7_128x64": 8, "fakeregfile_64x64": 4}
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 # the kit's SRAM liberty charges a fixed energy on every clock edge, whatever the access
@@ -45,7 +47,7 @@ def main(runs):
             print(f"FAIL {table_path}: header is not {' '.join(COLUMNS)}")
             return 1
 
-        found = {master: 0 for master in BUDGETS_MW}
+        found = {master: set() for master in BUDGETS_MW}
         for number, line in enumerate(lines[1:], start=2):
             fields = line.split("\t")
             if len(fields) != len(COLUMNS):
@@ -59,17 +61,17 @@ def main(runs):
             except ValueError:
                 print(f"FAIL {table_path} line {number}: total power {fields[5]!r} is not a number")
                 return 1
-            found[master] += 1
+            found[master].add(instance)
             budget = BUDGETS_MW[master]
             verdict = "PASS" if milliwatts <= budget else "FAIL"
             failures += verdict == "FAIL"
             print(f"{verdict} {report.get('top', run)} {instance} ({master}): {milliwatts:.3f} mW (at most {budget:g} mW, estimate)")
 
-        for master, count in found.items():
-            if count == 0:
-                print(f"FAIL {table_path}: no instance of {master}")
+        for master, instances in found.items():
+            if len(instances) != INSTANCES[master]:
+                print(f"FAIL {table_path}: {len(instances)} instances of {master}, {INSTANCES[master]} in the partition")
                 failures += 1
-        print(f"  {ESTIMATE_NOTE}, {sum(found.values())} SRAMs in {table_path}")
+        print(f"  {ESTIMATE_NOTE}, {sum(len(instances) for instances in found.values())} SRAMs in {table_path}")
     return 1 if failures else 0
 
 

@@ -96,3 +96,5 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 0
      - 6,438
      - :doc:`top_route_trial`
+
+The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
