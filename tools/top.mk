@@ -1,5 +1,5 @@
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top clock-tree-top timing-repair-top \
-  global-route-top route-top final-top gds-top picture-top route-picture-top clean-top
+  global-route-top route-top route-repair-top final-top gds-top picture-top route-picture-top clean-top
 
 # top level; OUTLINE=narrow lays the same netlist out in the narrow outline
 TOP := xbs_top
@@ -29,7 +29,7 @@ TOP_DONT_USE_LAYOUT := $(filter-out DFFASRHQN*,$(DONT_USE_LAYOUT))
 
 TOP_NETLIST := $(TOP_DIR)/synth.v
 TOP_STAGES := 1_floorplan 2_pdn 3_scan_replace 4_global_place 5_detail_place \
-  6_clock_tree 7_timing_repair 8_global_route 9_detail_route final
+  6_clock_tree 7_timing_repair 8_global_route 9_detail_route 10_route_repair final
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_LAYOUT_DIR)/1_floorplan.odb
@@ -41,6 +41,7 @@ clock-tree-top: $(TOP_LAYOUT_DIR)/6_clock_tree.odb
 timing-repair-top: $(TOP_LAYOUT_DIR)/7_timing_repair.odb
 global-route-top: $(TOP_LAYOUT_DIR)/8_global_route.odb
 route-top: $(TOP_LAYOUT_DIR)/9_detail_route.odb
+route-repair-top: $(TOP_LAYOUT_DIR)/10_route_repair.odb
 final-top: $(TOP_LAYOUT_DIR)/final.odb
 gds-top: $(TOP_LAYOUT_DIR)/final.gds
 picture-top: $(TOP_LAYOUT_DIR)/place.png
@@ -75,17 +76,19 @@ top_prev_6_clock_tree := $(TOP_LAYOUT_DIR)/5_detail_place.odb
 top_prev_7_timing_repair := $(TOP_LAYOUT_DIR)/6_clock_tree.odb
 top_prev_8_global_route := $(TOP_LAYOUT_DIR)/7_timing_repair.odb
 top_prev_9_detail_route := $(TOP_LAYOUT_DIR)/8_global_route.odb
-top_prev_final := $(TOP_LAYOUT_DIR)/9_detail_route.odb
+top_prev_10_route_repair := $(TOP_LAYOUT_DIR)/9_detail_route.odb
+top_prev_final := $(TOP_LAYOUT_DIR)/10_route_repair.odb
 top_script_final := flow/$(TOP)_fill.tcl
 top_script = $(or $(top_script_$(1)),flow/$(TOP)_$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl)
 top_outputs := $(addprefix $(TOP_LAYOUT_DIR)/,$(addsuffix .odb,$(TOP_STAGES)))
 
-# procedures that the stitching and the last stage share
+# procedures that several stages share
 top_sources_4_global_place := flow/$(TOP)_scan_chains.tcl
 top_sources_5_detail_place := flow/$(TOP)_scan_chains.tcl
 top_sources_6_clock_tree := flow/$(TOP)_scan_chains.tcl
 top_sources_7_timing_repair := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl
-top_sources_8_global_route := flow/$(TOP)_scan_chains.tcl
+top_sources_8_global_route := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl
+top_sources_10_route_repair := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl
 
 $(top_outputs): export DESIGN := $(TOP)
 $(top_outputs): export OUTLINE := $(OUTLINE)
@@ -104,7 +107,7 @@ $(top_outputs): export THREADS := $(THREADS)
 .SECONDARY:
 .SECONDEXPANSION:
 $(TOP_LAYOUT_DIR)/%.stamp: FORCE $$(top_prev_$$*)
-	$(call stamp,$(top_prev_$*) $(call top_script,$*) $(top_sources_$*) flow/common.tcl $(TOP_SETTINGS) $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(TOP_PG_LIB) $(TOP_PG_FAST_LIB) $(TOP_PG_LEF),$(ROUTER_VERSION) $(TOP) $(OUTLINE) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TOP_LEFS) $(TOP_DONT_USE_LAYOUT))
+	$(call stamp,$(top_prev_$*) $(call top_script,$*) $(top_sources_$*) flow/common.tcl $(ROUTER_HOOKS) $(TOP_SETTINGS) $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(TOP_PG_LIB) $(TOP_PG_FAST_LIB) $(TOP_PG_LEF),$(ROUTER_VERSION) $(TOP) $(OUTLINE) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TOP_LEFS) $(TOP_DONT_USE_LAYOUT))
 
 $(TOP_LAYOUT_DIR)/%.odb: $(TOP_LAYOUT_DIR)/%.stamp $$(top_prev_$$*)
 	@mkdir -p $(TOP_LAYOUT_DIR)/logs $(TOP_LAYOUT_DIR)/reports
