@@ -137,7 +137,7 @@ $(PG_DBS): export THREADS := $(THREADS)
 .SECONDARY:
 .SECONDEXPANSION:
 $(PG_DIR)/%.stamp: FORCE | $$(pg_prev_$$*)
-	$(call stamp,$(pg_prev_$*) $(pg_script_$*) flow/common.tcl $(PG_SETTINGS) $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(PG) $(PG_LIBS) $(PG_FAST_LIBS) $(PG_LEFS) $(DONT_USE_LAYOUT))
+	$(call stamp,$(pg_prev_$*) $(pg_script_$*) flow/common.tcl $(ROUTER_HOOKS) $(PG_SETTINGS) $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(PG) $(PG_LIBS) $(PG_FAST_LIBS) $(PG_LEFS) $(DONT_USE_LAYOUT))
 
 $(PG_DIR)/%.odb: $(PG_DIR)/%.stamp
 	@mkdir -p $(PG_DIR)/logs $(PG_DIR)/reports
@@ -174,7 +174,7 @@ PG_VIEWS := $(addprefix $(PG_DIR)/$(PG)_,$(addsuffix .lib,$(PG_CORNERS)))
 views-pg: $(PG_VIEWS) $(PG_DIR)/$(PG).lef
 
 $(PG_DIR)/views_%.stamp: FORCE | $(PG_VIEW_SOURCE)
-	$(call stamp,$(PG_VIEW_SOURCE) flow/views.tcl $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(PG) $*)
+	$(call stamp,$(PG_VIEW_SOURCE) flow/views.tcl $(ROUTER_HOOKS) $(PG_SDC) $(SDC_HELPER_DIR)/sdc.tcl,$(ROUTER_VERSION) $(PG) $*)
 
 $(PG_DIR)/$(PG)_%.lib: export DESIGN := $(PG)
 $(PG_DIR)/$(PG)_%.lib: export SDC_FILE := $(PG_SDC)
@@ -213,23 +213,61 @@ check-floorplan: gds-pg views-pg
 	$(call floorplan_check,$(TOP),base,$(TOP_DIR)/5_detail_place.def,$(PG_DIR)/$(PG).lef,$(BUILD)/checks/floorplan_$(TOP).log)
 	$(call floorplan_check,$(TOP),narrow,$(TOP_DIR)/narrow/5_detail_place.def,$(PG_DIR)/$(PG).lef,$(BUILD)/checks/floorplan_$(TOP)_narrow.log)
 
-# router markers and slack of the last stage that each level reaches
+# router markers and slack of the last stage of each level; the narrow
+# outline is routed by make signoff and held here when it has been
 check-flow: gds-pg
 	python3 checks/flow_results.py $(PG) $(PG_DIR)/reports/final.figures $(PG_DIR)/reports/final.drc.rpt signoff/pending
+	$(MAKE) gds-top
+	python3 checks/flow_results.py $(TOP) $(TOP_DIR)/reports/final.figures $(TOP_DIR)/reports/final.drc.rpt signoff/pending
+	@if [ -f $(TOP_DIR)/narrow/final.odb ]; then \
+	  python3 checks/flow_results.py $(TOP)-narrow $(TOP_DIR)/narrow/reports/final.figures $(TOP_DIR)/narrow/reports/final.drc.rpt signoff/pending; \
+	else echo "narrow outline not routed in this build: not held"; fi
 
-# continuous integration: the sources against the limits, the bench and its
-# mutants, beside the flow at full size as far as it goes, held to the
-# constraints, the floorplan and the RTL
-.PHONY: ci ci-sources ci-flow
+# continuous integration: the sources against the limits, the bench, its
+# coverage and mutants, beside the flow at full size through routing (the
+# narrow outline through placement), held to the constraints, the floorplan
+# and the RTL
+.PHONY: ci ci-sources ci-flow signoff
 ci:
 	$(MAKE) -j 2 ci-sources ci-flow
 
 ci-sources:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4
 	signoff run signoff/$(PG).toml --only lock,design
 
-ci-flow: check-floorplan check-flow
+ci-flow:
+	$(MAKE) check-floorplan
+	$(MAKE) check-flow
 	signoff run signoff/$(PG).toml --early $(PG_DIR)/final.def
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/5_detail_place.def
 	$(MAKE) equiv-pg EQUIV_PG_SOURCE=$(PG_DIR)/final.odb
-	$(MAKE) equiv-top
+	$(MAKE) equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/final.odb
+
+# sign-off: every level rebuilt to GDS, the command at each level and
+# outline, then the own checks; each step runs even when one before failed,
+# and the target fails if any did
+SIGNOFF_JOBS ?= 4
+signoff_step = { echo "== $(1)"; $(1) || { echo "FAILED: $(1)"; failed="$$failed\n  $(1)"; }; };
+
+signoff:
+	@failed=""; \
+	$(call signoff_step,$(MAKE) gds-pg views-pg) \
+	$(call signoff_step,$(MAKE) gds-top) \
+	$(call signoff_step,$(MAKE) OUTLINE=narrow gds-top) \
+	$(call signoff_step,signoff run signoff/$(PG).toml -j $(SIGNOFF_JOBS) --record) \
+	$(call signoff_step,signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record) \
+	$(call signoff_step,signoff run signoff/$(TOP).toml -D variant=narrow -j $(SIGNOFF_JOBS) --record) \
+	$(call signoff_step,$(MAKE) check-floorplan) \
+	$(call signoff_step,$(MAKE) check-flow) \
+	$(call signoff_step,$(MAKE) xcheck) \
+	$(call signoff_step,$(MAKE) check-scan) \
+	$(call signoff_step,$(MAKE) check-scan OUTLINE=narrow) \
+	$(call signoff_step,$(MAKE) check-flat-timing) \
+	$(call signoff_step,$(MAKE) check-flat-timing OUTLINE=narrow) \
+	$(call signoff_step,$(MAKE) check-slvt) \
+	$(call signoff_step,$(MAKE) check-slvt OUTLINE=narrow) \
+	$(call signoff_step,$(MAKE) check-ir) \
+	$(call signoff_step,$(MAKE) check-ir OUTLINE=narrow) \
+	$(call signoff_step,$(MAKE) check-sram-power) \
+	if [ -n "$$failed" ]; then printf "sign-off steps that failed:$$failed\n"; exit 1; fi; \
+	echo "every sign-off step passed"

@@ -52,12 +52,23 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 set test_share [expr {0.4 * $clk_period}]
 
+# The top wires the ingress pins straight to its south ports, with no row
+# for a hold buffer. At FF its registers' mean ran up to 70 ps ahead of the
+# partition's registers, derates and uncertainty included, so the partition
+# keeps that hold margin on its ingress inputs and on the scan inputs, which
+# reach the first partition straight from the west ports. Its ingress
+# outputs, which the same offset favours, keep the derates' share.
+set straight_input_min -80
+set straight_output_min -40
+set straight_inputs [concat $ingress_inputs scan_in]
+set straight_outputs $ingress_outputs
+
 if {$timing_mode eq "func"} {
   # ingress pins, 4 um inside the block's south pins
   set_input_delay {*}$outside -max 430 [get_ports $ingress_inputs]
-  set_input_delay {*}$outside -min 0 [get_ports $ingress_inputs]
+  set_input_delay {*}$outside -min $straight_input_min [get_ports $ingress_inputs]
   set_output_delay {*}$outside -max 430 [get_ports $ingress_outputs]
-  set_output_delay {*}$outside -min 0 [get_ports $ingress_outputs]
+  set_output_delay {*}$outside -min $straight_output_min [get_ports $ingress_outputs]
 
   # crossbar beats, 47 um below the block's north pins
   set_output_delay {*}$outside -max 600 [get_ports $crossbar_outputs]
@@ -77,15 +88,17 @@ if {$timing_mode eq "func"} {
 
   # scan chains, west in and east out
   set_input_delay {*}$outside -max $test_share [get_ports scan_in]
-  set_input_delay {*}$outside -min 0 [get_ports scan_in]
+  set_input_delay {*}$outside -min $straight_input_min [get_ports scan_in]
   set_output_delay {*}$outside -max $test_share [get_ports scan_out]
   set_output_delay {*}$outside -min 0 [get_ports scan_out]
 } else {
   # tester, every port against clk
-  set test_inputs [concat $ingress_inputs $band_inputs $register_inputs scan_en scan_in]
-  set test_outputs [concat $ingress_outputs $crossbar_outputs $band_outputs $register_outputs scan_out]
-  set_input_delay {*}$outside -max $test_share [get_ports $test_inputs]
+  set test_inputs [concat $band_inputs $register_inputs scan_en]
+  set test_outputs [concat $crossbar_outputs $band_outputs $register_outputs scan_out]
+  set_input_delay {*}$outside -max $test_share [get_ports [concat $test_inputs $straight_inputs]]
   set_input_delay {*}$outside -min 0 [get_ports $test_inputs]
-  set_output_delay {*}$outside -max $test_share [get_ports $test_outputs]
+  set_input_delay {*}$outside -min $straight_input_min [get_ports $straight_inputs]
+  set_output_delay {*}$outside -max $test_share [get_ports [concat $test_outputs $straight_outputs]]
   set_output_delay {*}$outside -min 0 [get_ports $test_outputs]
+  set_output_delay {*}$outside -min $straight_output_min [get_ports $straight_outputs]
 }

@@ -64,7 +64,7 @@ proc centre {inst} {
 
 # tree
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

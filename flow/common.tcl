@@ -1,4 +1,5 @@
 source $::env(SETTINGS)
+source $::env(ROUTER_HOOKS)
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -34,6 +35,36 @@ proc connect_supplies {} {
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
+}
+
+# every net with two or more pins has wires, and every supply pin of a cell
+# is connected
+proc check_connections {} {
+  set block [ord::get_db_block]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  puts "unrouted nets [llength $unrouted], unconnected supply pins [llength $open]"
+  if {[llength $unrouted] || [llength $open]} {
+    error "unrouted nets: [lrange $unrouted 0 4], unconnected supply pins: [lrange $open 0 4]"
+  }
 }
 
 # cells without taps and macros, their area, the core's use and the slvt share

@@ -4,8 +4,8 @@ load_scenes 8_global_route
 lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/9_detail_route.drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set markers [finish_route]
-detailed_route -check_only -output_drc $reports/9_detail_route.drc.rpt
+set markers [mend_routes]
+write_route_violations $reports/9_detail_route.drc.rpt
 puts "router violations $markers"
 set antennas [check_antennas -report_file $reports/9_detail_route.antenna.rpt]
 puts "antenna violations $antennas"
@@ -17,5 +17,5 @@ connect_supplies
 # the database goes out before extraction, which drops the router's patches
 save_stage 9_detail_route
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routes $platform/rcx_patterns.rules
 report_scenes 9_detail_route

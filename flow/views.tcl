@@ -1,3 +1,4 @@
+source $::env(ROUTER_HOOKS)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -21,7 +22,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_routes $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

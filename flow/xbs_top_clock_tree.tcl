@@ -3,14 +3,14 @@ source flow/xbs_top_scan_chains.tcl
 load_stage 5_detail_place
 
 # estimates from the extraction rules; by wire values alone the tree's
-# routes came out 60 ps later than estimated, and its gated branches 40 ps
+# routes came out 70 ps later than estimated, and its gated branches 40 ps
 # later still
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # tree; the partitions' clock pins are sinks with the insertion delay of
 # their slow view, so the band's registers come out level with the
 # partitions' own
-clock_tree_synthesis -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

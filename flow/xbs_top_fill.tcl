@@ -1,18 +1,20 @@
 source flow/common.tcl
-load_scenes 9_detail_route
+load_scenes 10_route_repair
 
 filler_placement $filler_cells
 connect_supplies
 check_placement -verbose
-set markers [finish_route]
-detailed_route -check_only -output_drc $reports/final.drc.rpt
+set markers [mend_routes]
+write_route_violations $reports/final.drc.rpt
 puts "router violations $markers"
 if {$markers > 0} {
   error "$markers router violations after the fillers"
 }
 
+check_connections
+
 # the database goes out before extraction, which drops the router's patches
 save_stage final
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routes $platform/rcx_patterns.rules
 report_scenes final

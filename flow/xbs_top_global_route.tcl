@@ -1,7 +1,8 @@
 source flow/common.tcl
 source flow/xbs_top_scan_chains.tcl
+source flow/xbs_top_nets.tcl
 load_scenes 7_timing_repair
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # the reserved M7 stripes are blockages of the floorplan, so the router
 # finds their tracks taken
@@ -16,7 +17,10 @@ report_scenes 8_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set aside [straight_inputs]
+set_hold_aside $aside
+repair_hold_missed $hold_margin_placed $hold_buffer_percent
+restore_hold $aside
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_global_route.congestion.rpt
 check_placement -verbose

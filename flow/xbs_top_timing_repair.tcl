@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/xbs_top_scan_chains.tcl
 source flow/xbs_top_nets.tcl
 load_scenes 6_clock_tree
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # a buffer at every port of the band's own logic; a port that has a lone
 # buffer keeps it. Ports wired straight to a partition pin keep the
@@ -33,7 +33,10 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin_tree
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent
+set aside [straight_inputs]
+set_hold_aside $aside
+repair_hold_missed $hold_margin_placed $hold_buffer_percent
+restore_hold $aside
 detailed_placement
 check_placement -verbose
 connect_supplies

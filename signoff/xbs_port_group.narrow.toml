@@ -1,3 +1,4 @@
+# the narrow revision places the same partition layout; only the top changes
 [files]
-def = "build/xbs_port_group/narrow/final.def"
-gds = "build/xbs_port_group/narrow/final.gds"
+def = "build/xbs_port_group/final.def"
+gds = "build/xbs_port_group/final.gds"

@@ -1,10 +1,11 @@
 # floorplan
 # 60% with the SRAMs once the tree and repair have added 10% to the cells of
-# the scan netlist at 13 retry entries; the routed layout measured 60.3% at
-# 240 um and the number guard came after it, so the height is 245.76 um, a
-# multiple of the 0.192 um track step
+# the scan netlist at 13 retry entries. The routed layout measured 60.3% at
+# 240 um, and 60.2% at 245.76 um once its ingress inputs took the hold
+# margin of the top's straight ports, so the height is 247.68 um, a
+# multiple of the 0.192 um track step.
 set die_width 85.0
-set die_height 245.76
+set die_height 247.68
 set core_margin 1.08
 set site asap7sc7p5t
 set routing_layers M2-M6
@@ -28,12 +29,13 @@ set scan_chains 8
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# power grid
+# power grid; at an M5 pitch of 5.4 um the shared retry channels kept one
+# strap pair, and their rails dropped 0.81% against the partition's 0.6%
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5_width 0.12
 set strap_m5_spacing 0.072
-set strap_m5_pitch 5.4
+set strap_m5_pitch 3.6
 set strap_m5_offset 0.3
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096

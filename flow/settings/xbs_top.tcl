@@ -79,16 +79,20 @@ set clock_wire_layer M5
 set clock_max_skew 30
 
 # the band's register mean must come within this window of the partitions'
-# latest registers, which lie near their mean
-set partition_window 30
+# latest registers, which lie near their mean; the partitions' ingress
+# inputs keep the hold margin for a band that runs early
+set partition_window 40
 
-# repair after the tree and at global route, in ps; hold repair pads only
-# the ends under the margin, since by default it also pads ends that meet
-# it, which took 5,000 buffers at global route
+# repair after the tree, at global route and after detailed routing, in
+# ps. Hold repair pads only the ends under the margin, since by default it
+# also pads ends that meet it, which took 5,000 buffers at global route.
+# Sign-off's extraction read up to 13 ps less hold than the router's on the
+# partitions' outputs into the band, hence the routed margin.
 set port_buffer_cell BUFx3_ASAP7_75t_L
 set setup_margin_tree 10
 set setup_margin_route 5
-set hold_margin 5
+set hold_margin_placed 10
+set hold_margin_routed 15
 set hold_buffer_percent 30
 
 # routing and fill
