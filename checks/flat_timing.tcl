@@ -33,6 +33,12 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
 }
 
+# with the trees built, the port budgets count from the registers' mean
+# arrival, as in the flow and in sign-off; without this they count from an
+# ideal clock edge and every port path fails by the tree's latency
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 
 # the partition constraints derate its memories, which have a typical view only

@@ -208,6 +208,8 @@ Both levels now have a final DEF, so by default the check reads the netlists and
 
 The good input fails on hold at FF in both modes, which is the open item ``flat-timing-hold`` of the pending list. With the cut SPEF, the make output shows only the first eight lines of each log, all of them ``no parasitics``, so the FAIL line is seen in the logs under ``flat_timing/``.
 
+The first run on the routed levels, with the netlists and SPEFs of the whole sign-off runs ``pg-signoff-2`` and ``top-signoff-base`` and propagated clocks, failed by the tree's latency on every port path (``FAIL setup func SS: worst slack -476.0 ps`` at ``xbar_sel_port[159]``, whose required time of 397 ps counted from an ideal edge). The check read the constraints before it declared the trees built, so the port budgets took no reference register. It now sets that first, as the flow and sign-off do, and the same inputs pass: setup +57.7 ps at SS and hold +4.6 ps at FF, in both modes, over 405,917 leaf cells (119 s).
+
 IR drop and SRAM power
 ----------------------
 
