@@ -271,3 +271,11 @@ signoff:
 	$(call signoff_step,$(MAKE) check-sram-power) \
 	if [ -n "$$failed" ]; then printf "sign-off steps that failed:$$failed\n"; exit 1; fi; \
 	echo "every sign-off step passed"
+
+# the layout pictures in doc/images, drawn from the DEFs and scaled down
+.PHONY: images
+images: picture-pg route-picture-pg picture-top route-picture-top
+	convert $(PG_DIR)/place.png -resize 260x doc/images/$(PG)_placed.png
+	convert $(PG_DIR)/route.png -resize 260x doc/images/$(PG)_routed.png
+	convert $(TOP_DIR)/place.png -resize 800x doc/images/$(TOP)_placed.png
+	convert $(TOP_DIR)/route.png -resize 1000x doc/images/$(TOP)_routed.png

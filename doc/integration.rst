@@ -6,7 +6,7 @@ The block is delivered as the hardened top level ``xbs_top`` with its eight port
 Placement and outline
 ---------------------
 
-The block is a rectangle of 784 x 297 um in the base revision and 744 x 297 um in the narrow one. The narrow revision gives up a strip of 40 um along the east edge. The ingress buffer must sit on the south side, the data crossbar on the north side, the AXI4-Lite master, clock source and scan controller on the west side, and the egress reorder buffer on the east side. North, south and west pins have the same coordinates in both revisions. The east pins keep their order and layers and move with the edge.
+The block is a rectangle of 784 x 299 um in the base revision and 744 x 299 um in the narrow one. The narrow revision gives up a strip of 40 um along the east edge. The ingress buffer must sit on the south side, the data crossbar on the north side, the AXI4-Lite master, clock source and scan controller on the west side, and the egress reorder buffer on the east side. North, south and west pins have the same coordinates in both revisions. The east pins keep their order and layers and move with the edge.
 
 Crossbar beat pins on the north edge and ingress pins on the south edge sit straight above and below the partition pins they belong to, so the beats of port ``4k`` to ``4k+3`` leave above partition ``u_pgk``. The crossbar selects and ``xbar_out_ready`` are at the center of the north edge, around x = 373 um.
 

@@ -270,11 +270,11 @@ Cells flow from the ingress buffer on the south edge to the crossbar on the nort
    * - item
      - size or position
    * - base outline
-     - 784 x 297 um (first estimate 784 x 261 um)
+     - 784 x 299 um (first estimate 784 x 261 um)
    * - narrow outline
-     - 744 x 297 um (first estimate 744 x 261 um)
+     - 744 x 299 um (first estimate 744 x 261 um)
    * - partition
-     - 85 x 245.76 um (first estimate 85 x 210 um)
+     - 85 x 247.68 um (first estimate 85 x 210 um)
    * - partition ``u_pgk``
      - lower left corner at x = 12.096 + 91.008k, y = 4.032 um
    * - channels between partitions
@@ -307,14 +307,14 @@ The partition area is set by its SRAM footprint, taken from the macro outlines i
 
 At the first estimate of 85 x 210 um (17,850 um2) the partition would have started at 55% and grown to 60%. With 6 um channels and the edge strips of "Row and outline", 85 um is about the widest partition that the narrow outline admits, so any further area would come from height.
 
-The cell numbers were added after the cell estimate. They cost 3,072 count flops per partition (4 ports x 128 VOQs x 6 bits) and about 550 more in the tracker entries and staging. The first synthesis at 20 entries gave 38,515 cells and 6,803 um2 of cells. At 13 entries it gave 34,228 cells and 6,128 um2, and scan replacement adds about 990 um2. With 10% growth over the scan netlist for the clock tree and repair, 89 um2 of taps and the SRAM footprint, the partition holds about 11,750 um2, so 60% needs a core of about 19,600 um2. The width stays at 85 um, so the partition became 85 x 240 um, and placement measured 57.2% (run ``pg-place-13`` in the run records). The routed layout then measured 60.3% (run ``pg-route-240``), and the per-VOQ number guard added about 1,000 cells after it, so the partition grew once more to 85 x 245.76 um, which routed at 58.5% (run ``pg-route-245``). The row x positions and the height are kept on multiples of the M3 to M6 track pitches, so that the partitions' pins fall on the top's tracks.
+The cell numbers were added after the cell estimate. They cost 3,072 count flops per partition (4 ports x 128 VOQs x 6 bits) and about 550 more in the tracker entries and staging. The first synthesis at 20 entries gave 38,515 cells and 6,803 um2 of cells. At 13 entries it gave 34,228 cells and 6,128 um2, and scan replacement adds about 990 um2. With 10% growth over the scan netlist for the clock tree and repair, 89 um2 of taps and the SRAM footprint, the partition holds about 11,750 um2, so 60% needs a core of about 19,600 um2. The width stays at 85 um, so the partition became 85 x 240 um, and placement measured 57.2% (run ``pg-place-13`` in the run records). The routed layout then measured 60.3% (run ``pg-route-240``), and the per-VOQ number guard added about 1,000 cells after it, so the partition grew once more to 85 x 245.76 um, which routed at 58.5% (run ``pg-route-245``). The hold margin that its ingress inputs keep for the top's straight south ports (see Top hold at the straight ports in the run records) added about 1,800 cells and took it to 60.2%, so it grew a last time to 85 x 247.68 um, which routed at 59.8%. The row x positions and the height are kept on multiples of the M3 to M6 track pitches, so that the partitions' pins fall on the top's tracks.
 
 Inside a partition the eight retry SRAMs stand in two rows of four near the north edge. Each port's two SRAMs form a pair that faces a shared channel, the west one mirrored (MY) and the east one unrotated (R0), because the macro's pins are on one side edge. The pairs take 4 x 16.72 = 66.9 um of the 85 um width, and retry data runs straight north to the beat port registers. The VOQ SRAMs sit in the middle next to the pick logic. The ingress port registers and staging buffers sit along the south edge, the request, response and beat port registers along the north edge. The SRAMs block M1 to M4, so the partition routes over them on M5 and M6.
 
 Row and outline
 ~~~~~~~~~~~~~~~
 
-Eight partitions and seven channels take 8 x 85 + 7 x 6 = 722 um. Starting at x = 12 um the row ends at 734 um, which leaves 10 um east of ``u_pg7`` inside the narrow outline for the scan return to the band. The west strip of 12 um carries the west pins below the band and the scan inputs to ``u_pg0``. The narrow width of 744 um must lie within 95% of the base width, and 0.95 x 784 = 744.8 um. The height is 4.032 + 245.76 + 47 = 296.79 um, rounded up to 297 um, so the base outline is 784 / 297 = 2.6 times as wide as it is tall (3.0 at the first estimate of 261 um). The row's center, at x = 373 um, lies within 1 um of the center of the narrow outline, and the resolver, the matcher and the crossbar select pins stay there in both revisions.
+Eight partitions and seven channels take 8 x 85 + 7 x 6 = 722 um. Starting at x = 12 um the row ends at 734 um, which leaves 10 um east of ``u_pg7`` inside the narrow outline for the scan return to the band. The west strip of 12 um carries the west pins below the band and the scan inputs to ``u_pg0``. The narrow width of 744 um must lie within 95% of the base width, and 0.95 x 784 = 744.8 um. The height is 4.032 + 247.68 + 47 = 298.71 um, rounded up to 299 um, so the base outline is 784 / 299 = 2.6 times as wide as it is tall (3.0 at the first estimate of 261 um). The row's center, at x = 373 um, lies within 1 um of the center of the narrow outline, and the resolver, the matcher and the crossbar select pins stay there in both revisions.
 
 Band
 ~~~~
@@ -379,7 +379,7 @@ Block pins on the north and south edges sit straight above and below the partiti
      - 2.0 on M4, 1.5 on M6
    * - block west, AXI4-Lite (114), clocks, resets, ``test_mode``, scan
      - 136
-     - 297 um
+     - 299 um
      - 2.2 um
      - 44 on M4
    * - partition north (516 beats, 84 request, 28 response, 56 matcher, 31 ``cfg_``, ``rst_n``, ``slot_start``)
@@ -412,7 +412,12 @@ Power grid and IR drop
 
 M8 and M9 carry the top's power mesh, which reaches each partition's M6 supply pins through M7 straps in the free M7 tracks. The drops of the two levels add, so the specification's 3% per rail is shared as 2.4% for the top and 0.6% for a partition. The top takes the larger share because its mesh carries the current of the whole block from the bumps to all partitions, while a partition's own path runs only from its M6 pins down to its rails.
 
-The bumps are 50 um apart for each rail, about 15 x 5 per rail over the base outline. Each bump is modelled as a 16 um pad whose straps underneath are its feed points, because a single feed point would force a bump's whole current through one via stack. Strap widths are sized from the measured power of the first routed database.
+The bumps are 50 um apart for each rail, about 15 x 5 per rail over the base outline. Each bump is modelled as a 16 um pad whose straps underneath are its feed points, because a single feed point would force a bump's whole current through one via stack. Strap widths are sized from the measured power of the first routed database. Inside the partition the M5 straps stand 3.6 um apart. At 5.4 um the shared retry channels between an SRAM pair kept a single strap pair, and the dense channel logic dropped 0.66% on VDD and 0.81% on VSS against the partition's 0.6% in its first whole sign-off run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``da0e830``, the last commit that changed ``rtl/``, with ``RETRY_ENTRIES`` = 13, ``STAGING_CELLS`` = 3 and ``SEQ_BITS`` = 6. The first whole sign-off runs asked for no RTL change: every group that reads the RTL or its netlists (design, rtl, equiv, structure, crossings, bench, gatesim, coverage, mutants) passed on the partition. The outline that the locked limits hold as a goal on ``die_area_um2`` from here on is 784 x 299 um (234,416 um2) in the base revision and 744 x 299 um (222,456 um2) in the narrow one, whose width is 94.9% of the base width, with the partition at 85 x 247.68 um. A later RTL change needs a reason from a report, a review or a failing test.
 
 Outline change
 --------------

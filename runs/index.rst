@@ -96,5 +96,77 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 0
      - 6,438
      - :doc:`top_route_trial`
+   * - ``pg-signoff-1``
+     - partition, 85 x 245.76 um, the layout of ``pg-route-245``
+     - whole sign-off run, both modes, every corner
+     - +101 (sign-off)
+     - 0
+     - +7.4 ps
+     - none
+     - 0
+     - 7,894
+     - :doc:`partition_signoff`
+   * - ``top-hold-0`` to ``top-hold-0-b80``
+     - top, 784 x 297 um, and the partition with hold budgets on its straight pins
+     - GDS, eight runs with tree leads and partition budgets
+     - +20 to +65 (flow, extracted)
+     - 0
+     - -32 to +26 ps at SS, -26 to -6 ps at FF
+     - none
+     - 0
+     - 6,400 to 6,600
+     - :doc:`top_hold`
+   * - ``top-route-base``
+     - top, 784 x 299 um, with the routed partition of 85 x 247.68 um
+     - GDS, hold repair on the routed database
+     - +55.5 (flow, extracted)
+     - 0
+     - +23.7 ps at SS, +15.0 ps at FF
+     - none
+     - 0
+     - 6,507
+     - :doc:`top_hold`
+   * - ``top-route-narrow``
+     - top, 744 x 299 um, the same netlist and partition
+     - GDS, hold repair on the routed database
+     - +90.1 (flow, extracted)
+     - 0
+     - +25.8 ps at SS, +15.0 ps at FF
+     - none
+     - 0
+     - 6,557
+     - :doc:`top_hold`
+   * - ``pg-signoff-2``
+     - partition, 85 x 247.68 um, commit ``058ddf3``
+     - whole sign-off run, both modes, every corner
+     - +98.4 (sign-off)
+     - 0
+     - +7.1 ps
+     - none
+     - 0
+     - 8,234
+     - :doc:`partition_signoff`
+   * - ``top-signoff-base``
+     - top, 784 x 299 um, commit ``058ddf3``
+     - whole sign-off run, not finished (clocks timed out, drc in progress)
+     - +60.6 (sign-off)
+     - 0
+     - +4.2 ps at FF
+     - none
+     - 0
+     - 6,507
+     - :doc:`top_signoff`
+   * - ``top-signoff-narrow``
+     - top, 744 x 299 um, commit ``058ddf3``
+     - sign-off run stopped after 50 minutes
+     - met (slack group passed)
+     - 0
+     - met (slack group passed)
+     - none
+     - not reached
+     - 6,557
+     - :doc:`top_signoff`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
+
+``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``pg-signoff-2``; the top's are written when one of its runs finishes.

@@ -2,6 +2,9 @@ include = ["signoff/xbs_top.limits.toml", "signoff/xbs_top.$variant.toml"]
 name = "xbs_top-$variant"
 design = "designs/xbs_top.json"
 
+# the port audit walks about 9,500 ports one at a time, and passed 60 minutes at 3
+patience = 8
+
 [vars]
 variant = "base"
 

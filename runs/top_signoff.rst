@@ -1,0 +1,53 @@
+Sign-off runs of the top
+========================
+
+``top-signoff-base`` is ``signoff run signoff/xbs_top.toml -j 4 --record`` on the routed top of commit ``058ddf3`` in the base outline (784 x 299 um, 50,341 cells, eight partitions by their LEF, GDS and SS, TT and FF views), in modes ``func`` and ``shift`` at every corner. It ran beside the partition's second run and, for its first hour, beside the narrow outline's run. The pending list still held rows from before the top was routed, so each group that passed on its own reported ``nothing fails under the pending row``. Those rows have since been removed. The groups that had reported when these figures were taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - groups
+   * - passed
+     - lock, size, structure, design, antenna (no rules in the kit), equiv, crossings, placement, rtl, bench, coverage, lvs, power, grid, macros, parasitics, corners, slack, gatesim, ir, routing
+   * - open
+     - electrical
+   * - not finished
+     - clocks and constrained (time-out), drc (114 of 474 windows after 80 minutes), mutants, sdc, exceptions, levels, record
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 2002 s
+           fail port_buffers: 8840 ports meet logic with no buffer or pad between: ing_cell_data[0], ...
+   OPEN  clocks       0 of 1 items passed, 5858 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+           see .../timing/func/SS/audit.log
+   ERROR constrained  0 of 1 items passed, 5858 s
+
+The worst slacks of the run's timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at FF
+   * - ``func``
+     - +60.6 ps
+     - +4.2 ps
+   * - ``shift``
+     - +4,330 ps
+     - +4.2 ps
+
+Sign-off's extraction read 11 ps less hold at FF than the router's own after the hold repair stage (+15.0 ps), which the stage's 15 ps margin was set for.
+
+Diagnosis
+---------
+
+The port buffers fail on the nets that the top wires straight from a port to a partition pin. The partition buffers each of these pins inside, but the check sees the partition as a macro. The south ports have no row between them and the partitions, so a buffer there needs rows in the 3 um strip south of the row, with their own supply connection below the partitions' M6 pins. The crossbar beats cross the band and could take a buffer there, at the cost of about 25 ps of their 427 ps at the top.
+
+The port audit behind clocks and constrained walks the top's ports one at a time, about 9,500 of them, and the slow ``func`` corner had reached 4,690 when the hour ran out. The top's configuration now sets patience to 8, which allows 160 minutes.
+
+The top's power was judged before the partition's own run had written its power, so the partitions counted with no current of their own, and the passing static drop leaves out their 8 x 56.4 mW. In the narrow run, started later, each partition counted with the 56.36 mW of its run. A rerun of the ir group alone (``--only ir``, folder ``xbs_top-base-ir``) was started for the sum with the partition's drop.
+
+``top-signoff-narrow``, the same command with ``-D variant=narrow`` on the narrow routed top, was stopped after 50 minutes to give the base run the cores. Up to then it had the same results: everything passed that had reported (lock, size, structure, design, equiv, crossings, bench, placement, grid, rtl, lvs, macros, coverage, parasitics, slack, corners, power), and electrical was open on the same 8,840 ports. The narrow outline's drc, ir, clocks, constrained, sdc, exceptions, gatesim and mutants were not reached.
