@@ -1,7 +1,7 @@
 Sign-off runs of the top
 ========================
 
-``top-signoff-base`` is ``signoff run signoff/xbs_top.toml -j 4 --record`` on the routed top of commit ``058ddf3`` in the base outline (784 x 299 um, 50,341 cells, eight partitions by their LEF, GDS and SS, TT and FF views), in modes ``func`` and ``shift`` at every corner. It ran beside the partition's second run and, for its first hour, beside the narrow outline's run. The pending list still held rows from before the top was routed, so each group that passed on its own reported ``nothing fails under the pending row``. Those rows have since been removed. The groups that had reported when these figures were taken:
+``top-signoff-base`` is ``signoff run signoff/xbs_top.toml -j 4 --record`` on the routed top of commit ``058ddf3`` in the base outline (784 x 299 um, 50,341 cells, eight partitions by their LEF, GDS and SS, TT and FF views), in modes ``func`` and ``shift`` at every corner. It ran beside the partition's second run and, for its first hour, beside the narrow outline's run. The pending list still held rows from before the top was routed, so each group that passed on its own reported ``nothing fails under the pending row``. Those rows have since been removed. The run was stopped after 112 minutes, when its drc had checked 121 of 474 windows at about two a minute. The groups that had reported by then:
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +13,7 @@ Sign-off runs of the top
    * - open
      - electrical
    * - not finished
-     - clocks and constrained (time-out), drc (114 of 474 windows after 80 minutes), mutants, sdc, exceptions, levels, record
+     - clocks and constrained (time-out), drc, mutants, sdc, exceptions, levels, record
 
 .. code-block:: text
 
@@ -45,6 +45,8 @@ Diagnosis
 ---------
 
 The port buffers fail on the nets that the top wires straight from a port to a partition pin. The partition buffers each of these pins inside, but the check sees the partition as a macro. The south ports have no row between them and the partitions, so a buffer there needs rows in the 3 um strip south of the row, with their own supply connection below the partitions' M6 pins. The crossbar beats cross the band and could take a buffer there, at the cost of about 25 ps of their 427 ps at the top.
+
+Mutants needs only the sources, and the same group on the same RTL passed in the continuous integration run of commit ``058ddf3``. Drc and levels were started again alone on the same layout with twelve cores (folder ``xbs_top-base-drc``).
 
 The port audit behind clocks and constrained walks the top's ports one at a time, about 9,500 of them, and the slow ``func`` corner had reached 4,690 when the hour ran out. The top's configuration now sets patience to 8, which allows 160 minutes.
 
