@@ -50,6 +50,14 @@ Mutants needs only the sources, and the same group on the same RTL passed in the
 
 The port audit behind clocks and constrained walks the top's ports one at a time, about 9,500 of them, and the slow ``func`` corner had reached 4,690 when the hour ran out. The top's configuration now sets patience to 8, which allows 160 minutes.
 
-The top's power was judged before the partition's own run had written its power, so the partitions counted with no current of their own, and the passing static drop leaves out their 8 x 56.4 mW. In the narrow run, started later, each partition counted with the 56.36 mW of its run. A rerun of the ir group alone (``--only ir``, folder ``xbs_top-base-ir``) was started for the sum with the partition's drop.
+The top's power was judged before the partition's own run had written its power, so the partitions counted with no current of their own, and the passing static drop leaves out their 8 x 56.4 mW. In the narrow run, started later, each partition counted with the 56.36 mW of its run. The ir group was then run again alone (``--only ir``, folder ``xbs_top-base-ir``, 33 minutes), with each partition counting its run's 56.4 mW. It passed, and the own check adds the partition's drop:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1957 s
+   PASS VDD: 1.158 + 0.621 = 1.779% of the supply (at most 3%)
+   PASS VSS: 1.210 + 0.589 = 1.799% of the supply (at most 3%)
+
+The worst top VSS point lies on ``u_pg3``'s supply pins, near the middle of the row.
 
 ``top-signoff-narrow``, the same command with ``-D variant=narrow`` on the narrow routed top, was stopped after 50 minutes to give the base run the cores. Up to then it had the same results: everything passed that had reported (lock, size, structure, design, equiv, crossings, bench, placement, grid, rtl, lvs, macros, coverage, parasitics, slack, corners, power), and electrical was open on the same 8,840 ports. The narrow outline's drc, ir, clocks, constrained, sdc, exceptions, gatesim and mutants were not reached.
