@@ -148,7 +148,7 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - :doc:`partition_signoff`
    * - ``top-signoff-base``
      - top, 784 x 299 um, commit ``058ddf3``
-     - whole sign-off run, stopped after 112 minutes (clocks timed out, drc unfinished)
+     - whole sign-off run, stopped after 112 minutes (clocks timed out); drc and ir run again alone
      - +60.6 (sign-off)
      - 0
      - +4.2 ps at FF
