@@ -52,12 +52,13 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 set test_share [expr {0.4 * $clk_period}]
 
-# The top wires the ingress pins straight to its south ports, with no row
-# for a hold buffer. At FF its registers' mean ran up to 70 ps ahead of the
-# partition's registers, derates and uncertainty included, so the partition
-# keeps that hold margin on its ingress inputs and on the scan inputs, which
-# reach the first partition straight from the west ports. Its ingress
-# outputs, which the same offset favours, keep the derates' share.
+# The top drives the ingress pins from its south ports through one port
+# buffer each, in a strip of rows too narrow for hold buffers, and the scan
+# inputs likewise from the west ports. At FF its registers' mean ran up to
+# 70 ps ahead of the partition's registers, derates and uncertainty
+# included, so the partition keeps that hold margin on its ingress and scan
+# inputs. Its ingress outputs, which the same offset favours, keep the
+# derates' share.
 set straight_input_min -80
 set straight_output_min -40
 set straight_inputs [concat $ingress_inputs scan_in]

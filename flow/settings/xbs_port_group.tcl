@@ -30,13 +30,16 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # power grid; at an M5 pitch of 5.4 um the shared retry channels kept one
-# strap pair, and their rails dropped 0.81% against the partition's 0.6%
+# strap pair, and their rails dropped 0.81% against the partition's 0.6%.
+# At 3.6 um the east channel still kept one pair (0.62%, at the foot of its
+# lower SRAMs): this offset puts two pairs in each channel, whose rows run
+# 5.98 um between the SRAMs' halos
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5_width 0.12
 set strap_m5_spacing 0.072
 set strap_m5_pitch 3.6
-set strap_m5_offset 0.3
+set strap_m5_offset 3.528
 set strap_m6_width 0.288
 set strap_m6_spacing 0.096
 set strap_m6_pitch 5.4
