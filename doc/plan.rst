@@ -276,11 +276,13 @@ Cells flow from the ingress buffer on the south edge to the crossbar on the nort
    * - partition
      - 85 x 247.68 um (first estimate 85 x 210 um)
    * - partition ``u_pgk``
-     - lower left corner at x = 12.096 + 91.008k, y = 4.032 um
+     - lower left corner at x = 12.096 + 91.008k, y = 4.224 um
    * - channels between partitions
      - 6.008 um
    * - band
      - 47 um tall along the north edge, over the full width
+   * - south strip
+     - seven rows along the south edge, under the partition row, for the ingress port buffers
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -314,7 +316,9 @@ Inside a partition the eight retry SRAMs stand in two rows of four near the nort
 Row and outline
 ~~~~~~~~~~~~~~~
 
-Eight partitions and seven channels take 8 x 85 + 7 x 6 = 722 um. Starting at x = 12 um the row ends at 734 um, which leaves 10 um east of ``u_pg7`` inside the narrow outline for the scan return to the band. The west strip of 12 um carries the west pins below the band and the scan inputs to ``u_pg0``. The narrow width of 744 um must lie within 95% of the base width, and 0.95 x 784 = 744.8 um. The height is 4.032 + 247.68 + 47 = 298.71 um, rounded up to 299 um, so the base outline is 784 / 299 = 2.6 times as wide as it is tall (3.0 at the first estimate of 261 um). The row's center, at x = 373 um, lies within 1 um of the center of the narrow outline, and the resolver, the matcher and the crossbar select pins stay there in both revisions.
+Eight partitions and seven channels take 8 x 85 + 7 x 6 = 722 um. Starting at x = 12 um the row ends at 734 um, which leaves 10 um east of ``u_pg7`` inside the narrow outline for the scan return to the band. The west strip of 12 um carries the west pins below the band and the scan inputs to ``u_pg0``. The narrow width of 744 um must lie within 95% of the base width, and 0.95 x 784 = 744.8 um. The height is 4.224 + 247.68 + 47 = 298.90 um, rounded up to 299 um, so the base outline is 784 / 299 = 2.6 times as wide as it is tall (3.0 at the first estimate of 261 um). The row's center, at x = 373 um, lies within 1 um of the center of the narrow outline, and the resolver, the matcher and the crossbar select pins stay there in both revisions.
+
+Every port that meets a partition pin has a buffer of the top's next to the port, since sign-off wants a buffer at each switching port and sees a partition as a macro. The 4,704 ingress ports and their buffers sit under the partitions' south pins, in a strip of seven rows between the south edge and the partitions' 1.08 um keep-out (the row stands at y = 4.224 um for it, 0.192 um higher than first placed, within the same 299 um). The 4,128 crossbar beat buffers take the band's six top rows under the beat ports, and the eight scan inputs have short rows west of ``u_pg0`` level with its scan pins. The band's M5 and M6 straps reach down into both strips to feed them. The floorplan places and fixes these buffers, and no repair touches their nets.
 
 Band
 ~~~~

@@ -54,12 +54,42 @@ dict for {index inst} $partitions {
   $inst setPlacementStatus FIRM
 }
 
-# rows only in the north band; the channels and the strips beside the row
-# carry wires alone
+# rows in the north band, in the strip along the south edge and in short
+# pieces west of the first partition's west pins; the last two hold only the
+# buffers of the ports wired to partition pins, and the channels carry wires
+# alone
 set band_bottom [expr {$partition_top + $band_gap}]
+set strip_top [expr {$partition_y - $band_gap}]
+set west_right [expr {$partition_x0 - $band_gap}]
+set u_pg0 [dict get $partitions 0]
+set west_pins {}
+foreach iterm [$u_pg0 getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set box [$iterm getBBox]
+  if {[$box xMin] == [[$u_pg0 getBBox] xMin]} {
+    lappend west_pins [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set west_sites [expr {int(($west_right - $core_margin) * $dbu) / $site_width}]
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] < $band_bottom * $dbu} {
-    odb::dbRow_destroy $row
+  lassign [$row getOrigin] x y
+  if {$y >= $band_bottom * $dbu || $y + $row_height <= $strip_top * $dbu} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  foreach pin_y $west_pins {
+    if {abs($y + $row_height / 2 - $pin_y) <= $west_row_reach * $row_height} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+      break
+    }
   }
 }
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -201,6 +231,138 @@ foreach bterm [$block getBTerms] {
   if {[$box xMax] > $narrow_width * $dbu && [$box xMax] < $die_width * $dbu} {
     error "port [$bterm getName] lies beyond the narrow outline"
   }
+}
+
+# a buffer at each port wired to a partition pin, placed in the rows next to
+# the port: ingress in the south strip under its pin, crossbar beats in the
+# band's top rows under theirs, scan inputs west of the first partition.
+# Placed here and fixed, so that no later step moves them or pads their nets.
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set core_top_dbu [expr {round($core_top * $dbu)}]
+set south_rows {}
+set north_rows {}
+set west_rows {}
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $strip_top * $dbu} {
+    lappend south_rows $row
+  } elseif {[$box xMax] <= round($west_right * $dbu)} {
+    lappend west_rows $row
+  } else {
+    lappend band_rows [list [$box yMin] $row]
+  }
+}
+foreach pair [lrange [lsort -integer -decreasing -index 0 $band_rows] 0 [expr {$north_buffer_rows - 1}]] {
+  lappend north_rows [lindex $pair 1]
+}
+set placements {south {} north {} west {}}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set port_box [$bterm getBBox]
+  regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ stem
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_[string trim $stem _]]
+  set inner [odb::dbNet_create $block [$buffer getName]_net]
+  $iterm disconnect
+  $iterm connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  foreach each [list $net $inner] {
+    $each setDoNotTouch 1
+  }
+  $buffer setDoNotTouch 1
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$port_box yMin] == 0} {
+    dict lappend placements south [list $buffer $x $y]
+  } elseif {[$port_box xMin] == 0} {
+    dict lappend placements west [list $buffer [expr {round(($core_margin + $west_right) / 2 * $dbu)}] $y]
+  } else {
+    dict lappend placements north [list $buffer $x $core_top_dbu]
+  }
+}
+
+# each buffer in the free slot nearest its wish among the given rows; a row
+# fills from west to east, so the buffers go in order of x
+proc place_in_rows {buffers rows} {
+  set block [ord::get_db_block]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set ibox [$inst getBBox]
+      lappend placed [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]
+    }
+  }
+  set free {}
+  set taken {}
+  foreach row $rows {
+    set box [$row getBBox]
+    dict set free $row [$box xMin]
+    set spans {}
+    foreach ibox $placed {
+      lassign $ibox x0 y0 x1 y1
+      if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x1 > [$box xMin] && $x0 < [$box xMax]} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    dict set taken $row [lsort -integer -index 0 $spans]
+  }
+  foreach item [lsort -integer -index 1 $buffers] {
+    lassign $item buffer x y
+    set width [[$buffer getMaster] getWidth]
+    set best {}
+    foreach row $rows {
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set wish [expr {$x - $width / 2}]
+      set left [expr {max($wish, [dict get $free $row])}]
+      set left [expr {$origin + int(ceil(($left - $origin) / double($site))) * $site}]
+      foreach span [dict get $taken $row] {
+        if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+          set left [expr {$origin + int(ceil(([lindex $span 1] - $origin) / double($site))) * $site}]
+        }
+      }
+      if {$left + $width > [$box xMax]} {
+        continue
+      }
+      set cost [expr {abs($left - $wish) + abs([$box yMin] - $y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $row $left]
+      }
+    }
+    if {$best eq {}} {
+      error "no room for [$buffer getName] in its rows"
+    }
+    lassign $best cost row left
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $left [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    dict set free $row [expr {$left + $width}]
+  }
+}
+
+foreach {side rows} [list south $south_rows north $north_rows west $west_rows] {
+  if {[llength [dict get $placements $side]] > 0} {
+    if {[llength $rows] == 0} {
+      error "no $side rows for the port buffers"
+    }
+    place_in_rows [dict get $placements $side] $rows
+  }
+  puts "port buffers $side: [llength [dict get $placements $side]] in [llength $rows] rows"
 }
 
 report_stage 1_floorplan

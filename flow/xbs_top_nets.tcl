@@ -1,18 +1,21 @@
-# nets wired straight between a port and a partition pin, with no row near
-# them for a buffer
+# nets between a port and a partition pin: each has one buffer, placed and
+# fixed by the floorplan in the rows next to the port, and both its nets are
+# kept from every repair
 proc straight_nets {} {
   set nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match port_buffer_* [$inst getName]]} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         lappend nets $net
-        break
       }
     }
+  }
+  if {[llength $nets] == 0} {
+    error "no port buffer found"
   }
   return $nets
 }
@@ -23,7 +26,7 @@ proc straight_inputs {} {
   set names {}
   foreach net [straight_nets] {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
         lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       }
     }

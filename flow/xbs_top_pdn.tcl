@@ -30,20 +30,29 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
-# M5 and M6 straps serve the band alone: blockages below it keep them out of
-# the channels and the strips beside the partition row while the grid is built
+# M5 and M6 straps serve the band and the rows of the port buffers below
+# the partition row, in the south strip and west of the first partition:
+# blockages keep them out of the channels and the strip east of the row while
+# the grid is built
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set partition_top 0
+set partition_bottom [[$block getDieArea] yMax]
+set partition_west [expr {round($die_width * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+    set box [$inst getBBox]
+    set partition_top [expr {max($partition_top, [$box yMax])}]
+    set partition_bottom [expr {min($partition_bottom, [$box yMin])}]
+    set partition_west [expr {min($partition_west, [$box xMin])}]
   }
 }
+set strap_keepout [expr {round($strap_keepout * $dbu)}]
 set blockages {}
 foreach name {M5 M6} {
   lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-    0 0 [expr {round($die_width * $dbu)}] $partition_top]
+    [expr {$partition_west - $strap_keepout}] [expr {$partition_bottom - $strap_keepout}] \
+    [expr {round($die_width * $dbu)}] $partition_top]
 }
 pdngen
 foreach blockage $blockages {

@@ -5,14 +5,14 @@ load_scenes 6_clock_tree
 use_extraction_rules $platform/rcx_patterns.rules
 
 # a buffer at every port of the band's own logic; a port that has a lone
-# buffer keeps it. Ports wired straight to a partition pin keep the
-# partition's port register, and their nets stay untouched by every repair,
-# since the database keeps the mark.
+# buffer keeps it. Ports wired to a partition pin have theirs from the
+# floorplan, and their nets stay untouched by every repair, since the
+# database keeps the mark.
 set straight [straight_nets]
 set buffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
   set iterms [$net getITerms]
@@ -28,7 +28,7 @@ buffer_ports -buffer_cell $port_buffer_cell
 foreach net $buffered {
   $net setDoNotTouch 0
 }
-puts "ports wired straight to a partition: [llength $straight], already buffered: [llength $buffered]"
+puts "nets of the partitions' port buffers: [llength $straight], ports already buffered: [llength $buffered]"
 estimate_parasitics -placement
 
 repair_design

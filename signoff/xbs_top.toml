@@ -2,8 +2,10 @@ include = ["signoff/xbs_top.limits.toml", "signoff/xbs_top.$variant.toml"]
 name = "xbs_top-$variant"
 design = "designs/xbs_top.json"
 
-# the port audit walks about 9,500 ports one at a time, and passed 60 minutes at 3
-patience = 8
+# the port audit walks about 9,500 ports one at a time, at about 1.3 ports a
+# second (4,690 in 60 minutes at patience 3, beside two other runs); 12 allows
+# 240 minutes
+patience = 12
 
 [vars]
 variant = "base"

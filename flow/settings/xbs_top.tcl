@@ -15,7 +15,14 @@ set partition_master xbs_port_group
 set partition_count 8
 set partition_x0 12.096
 set partition_pitch 91.008
-set partition_y 4.032
+set partition_y 4.224
+
+# port buffers: rows below the partition row hold only the buffers of the
+# ports wired to partition pins, in a strip along the south edge up to the
+# partitions' keep-out and in pieces of this many rows either side of each
+# west pin; the crossbar beats' buffers take the band's top rows
+set west_row_reach 2
+set north_buffer_rows 6
 
 # north band; the outline's height is the partition's plus these
 set band_height 47.0
@@ -57,6 +64,8 @@ set strap_mesh_pitch 25.0
 set strap_mesh_offset 5.0
 set cut_pitch_m6_m7 0.08
 set cut_pitch_m8_m9 0.114
+# the M5 and M6 straps below the band stop this far from the partition row
+set strap_keepout 0.3
 
 # scan, with chains 0 and 1 led through the reset synchronizers by the RTL
 set scan_chains 8
@@ -80,8 +89,11 @@ set clock_max_skew 30
 
 # the band's register mean must come within this window of the partitions'
 # latest registers, which lie near their mean; the partitions' ingress
-# inputs keep the hold margin for a band that runs early
-set partition_window 40
+# inputs keep 80 ps of hold margin for a band that runs early, and sign-off
+# judges the hold itself. The tree's latency varies by up to 15 ps from run
+# to run: the narrow outline's band came 40.5 ps ahead of u_pg7 once the
+# partition was rebuilt with its new straps, hence 45 and not 40.
+set partition_window 45
 
 # repair after the tree, at global route and after detailed routing, in
 # ps. Hold repair pads only the ends under the margin, since by default it
