@@ -54,10 +54,12 @@ dict for {index inst} $partitions {
   $inst setPlacementStatus FIRM
 }
 
-# rows in the north band, in the strip along the south edge and in short
-# pieces west of the first partition's west pins; the last two hold only the
-# buffers of the ports wired to partition pins, and the channels carry wires
-# alone
+# rows in the north band, in the strip along the south edge and in the
+# strip west of the partition row; the last two hold only the buffers of the
+# ports wired to partition pins, and the channels carry wires alone. The west
+# strip's rows run the whole height, since the placement checker fails on a
+# core whose rows leave a gap in y, and blockages keep cells out of them but
+# next to the first partition's west pins.
 set band_bottom [expr {$partition_top + $band_gap}]
 set strip_top [expr {$partition_y - $band_gap}]
 set west_right [expr {$partition_x0 - $band_gap}]
@@ -85,12 +87,24 @@ foreach row [$block getRows] {
   set site [$row getSite]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  foreach pin_y $west_pins {
-    if {abs($y + $row_height / 2 - $pin_y) <= $west_row_reach * $row_height} {
-      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
-      break
-    }
+  odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+}
+set windows {}
+foreach pin_y [lsort -integer $west_pins] {
+  set reach [expr {$west_row_reach * $row_height}]
+  lappend windows [list [expr {$pin_y - $reach}] [expr {$pin_y + $reach}]]
+}
+# the blockages stay clear of the rows' endcaps, which would be illegal
+# under them
+set endcap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+set open_from [expr {round($strip_top * $dbu)}]
+foreach window [concat $windows [list [list [expr {round($band_bottom * $dbu)}] 0]]] {
+  lassign $window low high
+  if {$low > $open_from} {
+    odb::dbBlockage_create $block [expr {round($core_margin * $dbu) + $endcap_width}] $open_from \
+      [expr {round($core_margin * $dbu) + $west_sites * $site_width - $endcap_width}] $low
   }
+  set open_from $high
 }
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $band_gap -halo_width_y $band_gap
@@ -248,7 +262,12 @@ foreach row [$block getRows] {
   if {[$box yMax] <= $strip_top * $dbu} {
     lappend south_rows $row
   } elseif {[$box xMax] <= round($west_right * $dbu)} {
-    lappend west_rows $row
+    foreach window $windows {
+      if {[$box yMin] >= [lindex $window 0] && [$box yMax] <= [lindex $window 1]} {
+        lappend west_rows $row
+        break
+      }
+    }
   } else {
     lappend band_rows [list [$box yMin] $row]
   }

@@ -19,7 +19,7 @@ set partition_y 4.224
 
 # port buffers: rows below the partition row hold only the buffers of the
 # ports wired to partition pins, in a strip along the south edge up to the
-# partitions' keep-out and in pieces of this many rows either side of each
+# partitions' keep-out and west of the row within this many rows of each
 # west pin; the crossbar beats' buffers take the band's top rows
 set west_row_reach 2
 set north_buffer_rows 6
