@@ -1,15 +1,15 @@
 name,figure,value
 xbs_port_group-base,bench_cells_per_slot,32
 xbs_port_group-base,bench_cycles,2509
-xbs_port_group-base,cell_area_um2,8233.85
+xbs_port_group-base,cell_area_um2,8232.76
 xbs_port_group-base,core_area_um2,20330.4
 xbs_port_group-base,die_area_um2,21052.8
 xbs_port_group-base,excepted_endpoints,0
 xbs_port_group-base,exceptions,1
-xbs_port_group-base,hold_slack_ns,0.007108
+xbs_port_group-base,hold_slack_ns,0.005274
 xbs_port_group-base,period_ns,0.952
-xbs_port_group-base,power_mw,56.3632
-xbs_port_group-base,setup_slack_ns,0.098402
+xbs_port_group-base,power_mw,56.2041
+xbs_port_group-base,setup_slack_ns,0.083537
 xbs_port_group-base,synth_cells,35197
 xbs_port_group-base,timed_endpoints,73669
-xbs_port_group-base,wire_length_um,469586
+xbs_port_group-base,wire_length_um,467522
