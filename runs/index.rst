@@ -166,7 +166,67 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - not reached
      - 6,557
      - :doc:`top_signoff`
+   * - ``pg-signoff-3``
+     - partition, 85 x 247.68 um, M5 straps offset, commit ``5e9a2d1``
+     - whole sign-off run, both modes, every corner
+     - +83.5 (sign-off)
+     - 0
+     - +5.3 ps
+     - none
+     - 0
+     - 8,233
+     - :doc:`top_port_buffers`
+   * - ``pg-signoff-4``
+     - the same layout, commit ``cd4491b``
+     - whole sign-off run: SIGNOFF PASS
+     - +83.5 (sign-off)
+     - 0
+     - +5.3 ps
+     - none
+     - 0
+     - 8,233
+     - :doc:`top_port_buffers`
+   * - ``top-route-base-2``
+     - top, 784 x 299 um, port buffers, commit ``35abb3b``
+     - GDS
+     - +83.1 (flow, extracted)
+     - 0
+     - +15.0 ps at FF
+     - none
+     - 0
+     - 7,367
+     - :doc:`top_port_buffers`
+   * - ``top-route-narrow-2``
+     - top, 744 x 299 um, port buffers, commit ``35abb3b``
+     - GDS
+     - +52.4 (flow, extracted)
+     - 0
+     - +15.0 ps at FF
+     - none
+     - 0
+     - 7,266
+     - :doc:`top_port_buffers`
+   * - ``top-signoff-base-2``
+     - top, 784 x 299 um, layout of ``35abb3b``, run at ``bd8e502``
+     - whole sign-off run, 3 h 24 min: 28 groups passed, levels failed (no partition report when the run began; passed when run alone afterwards)
+     - +83.3 (sign-off)
+     - 0
+     - +4.6 ps
+     - none
+     - 0
+     - 7,367
+     - :doc:`top_signoff`
+   * - ``top-signoff-narrow-2``
+     - top, 744 x 299 um, layout of ``35abb3b``
+     - sign-off run stopped after 89 minutes; the 20 groups that reported passed
+     - +58.5 (sign-off reports)
+     - 0
+     - +1.2 ps at FF
+     - none
+     - not reached
+     - 7,266
+     - :doc:`top_signoff`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
-``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``pg-signoff-2``; the top's are written when one of its runs finishes.
+``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``pg-signoff-4`` (equal to those of ``pg-signoff-3``) and of ``top-signoff-base-2``.

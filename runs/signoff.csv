@@ -13,3 +13,18 @@ xbs_port_group-base,setup_slack_ns,0.083537
 xbs_port_group-base,synth_cells,35197
 xbs_port_group-base,timed_endpoints,73669
 xbs_port_group-base,wire_length_um,467522
+xbs_top-base,bench_cells_per_slot,32
+xbs_top-base,bench_cycles,2509
+xbs_top-base,cell_area_um2,7367.36
+xbs_top-base,core_area_um2,231987
+xbs_top-base,die_area_um2,234416
+xbs_top-base,excepted_endpoints,24
+xbs_top-base,exceptions,5
+xbs_top-base,hold_slack_ns,0.004644
+xbs_top-base,max_delays_ns,0.952
+xbs_top-base,period_ns,0.952
+xbs_top-base,power_mw,20.3527
+xbs_top-base,setup_slack_ns,0.083262
+xbs_top-base,synth_cells,39088
+xbs_top-base,timed_endpoints,49656
+xbs_top-base,wire_length_um,1.16417e+06

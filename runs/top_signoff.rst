@@ -70,3 +70,28 @@ The top's power was judged before the partition's own run had written its power,
 The worst top VSS point lies on ``u_pg3``'s supply pins, near the middle of the row.
 
 ``top-signoff-narrow``, the same command with ``-D variant=narrow`` on the narrow routed top, was stopped after 50 minutes to give the base run the cores. Up to then it had the same results: everything passed that had reported (lock, size, structure, design, equiv, crossings, bench, placement, grid, rtl, lvs, macros, coverage, parasitics, slack, corners, power), and electrical was open on the same 8,840 ports. The narrow outline's drc, ir, clocks, constrained, sdc, exceptions, gatesim and mutants were not reached.
+
+Second runs, with the port buffers
+----------------------------------
+
+``top-signoff-base-2`` is ``signoff run signoff/xbs_top.toml -j 4 --record`` at commit ``bd8e502`` on the top routed at commit ``35abb3b`` (784 x 299 um, 58,931 cells, a buffer at every port that meets a partition pin, see :doc:`top_port_buffers`), with the partition of ``pg-signoff-4``. It took 3 hours 24 minutes beside the partition's fourth run and, for 89 minutes, the narrow run; the pending list held no top row. Its port audit, at patience 12, walked the 9,630 port paths before and after the exceptions in both modes in about 130 minutes. Result:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2010 s
+   PASS  slack        39 of 39 items passed, 2012 s
+   PASS  ir           2 of 2 items passed, 2971 s
+   PASS  clocks, exceptions, constrained, sdc (port audit), routing, mutants
+   PASS  drc          3 of 3 items passed, 12185 s
+           note: the deck ran on 474 of the die's 2370 windows; --seed draws others
+           note: 222314 markers lie in 16 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail xbs_port_group: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... setup_slack_ns=0.083262 hold_slack_ns=0.004644 timed_endpoints=49656 exceptions=5 excepted_endpoints=24
+   SIGNOFF FAIL xbs_top-base (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's GDS is the one that ``pg-signoff-4`` judged (the same SHA-256, ``02027aed...``), and that run ended in SIGNOFF PASS at 22:57. The top's run began at 21:15:07, 12 seconds after the partition's run, which empties its folder when it starts; the levels check evidently took the partition's verdict from what it found then. ``signoff run signoff/xbs_top.toml --only levels --out build/signoff/xbs_top-base-levels``, run after both had ended, passed (``PASS levels 1 of 1 items passed``). A whole run of the top started after the partition's run has ended is therefore the open step to a sign-off; ``make signoff`` runs them in that order.
+
+Figures of the run: setup +83.3 ps (SS), hold +4.6 ps (shift at SS; +5.8 ps at FF), clock latency 537 ps, skew 26 ps, port registers within 15 ps of the mean (limit 47.6 ps), clock slew 33 ps at TT (limit 60), 20.35 mW for the top's own cells at TT on the sustained workload, coverage 99.76% of lines and 97.48% of branches, and the same three mutant survivors as before. The static drop is worst at crossbar beat port buffers in the band's top rows: VDD 1.34% at (494.1, 297.27) um and VSS 1.80% at (658.7, 297.54) um, against the top's 2.4%; with the partition's own 0.43% and 0.40% the own check sums 1.77% and 2.20% against 3%. The top's power check listed each partition with no power of its own (``power/instances.tsv``), since the partition's run had not yet written its power when it ran.
+
+``top-signoff-narrow-2``, the same command with ``-D variant=narrow`` on the narrow top routed at ``35abb3b`` (744 x 299 um, 58,566 cells), was started once memory allowed; a first start beside the other two runs was stopped by the kernel for lack of memory after 20 minutes (its Python process held 14 GB). It was stopped after 89 minutes so that the base run could finish its drc. Every group that had reported passed: lock, size, structure, design, equiv, crossings, rtl, placement, bench, power, coverage, grid, macros, lvs, parasitics, electrical, slack, corners, gatesim and ir (VDD 1.38%, VSS 1.77%). Its port audit had reached 5,185 of the 9,630 ports in ``func`` and 4,486 in ``shift`` before the exceptions; clocks, constrained, sdc, exceptions, routing, drc (109 of 474 windows), mutants and levels were not judged. Setup +58.5 ps and hold +1.2 ps at FF are read from its timing reports (``timing/func/SS/setup.rpt``, ``timing/*/FF/hold.rpt``); the run wrote no figures.
