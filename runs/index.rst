@@ -208,7 +208,7 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - :doc:`top_port_buffers`
    * - ``top-signoff-base-2``
      - top, 784 x 299 um, layout of ``35abb3b``, run at ``bd8e502``
-     - whole sign-off run, 3 h 24 min: 28 groups passed, levels failed (no partition report when the run began; passed when run alone afterwards)
+     - whole sign-off run, 3 h 24 min: 28 groups passed, levels failed (no partition report when the run began; passed when run alone afterwards); ir run again alone: 1.35% and 1.81%
      - +83.3 (sign-off)
      - 0
      - +4.6 ps

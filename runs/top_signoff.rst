@@ -92,6 +92,6 @@ Second runs, with the port buffers
 
 The partition's GDS is the one that ``pg-signoff-4`` judged (the same SHA-256, ``02027aed...``), and that run ended in SIGNOFF PASS at 22:57. The top's run began at 21:15:07, 12 seconds after the partition's run, which empties its folder when it starts; the levels check evidently took the partition's verdict from what it found then. ``signoff run signoff/xbs_top.toml --only levels --out build/signoff/xbs_top-base-levels``, run after both had ended, passed (``PASS levels 1 of 1 items passed``). A whole run of the top started after the partition's run has ended is therefore the open step to a sign-off; ``make signoff`` runs them in that order.
 
-Figures of the run: setup +83.3 ps (SS), hold +4.6 ps (shift at SS; +5.8 ps at FF), clock latency 537 ps, skew 26 ps, port registers within 15 ps of the mean (limit 47.6 ps), clock slew 33 ps at TT (limit 60), 20.35 mW for the top's own cells at TT on the sustained workload, coverage 99.76% of lines and 97.48% of branches, and the same three mutant survivors as before. The static drop is worst at crossbar beat port buffers in the band's top rows: VDD 1.34% at (494.1, 297.27) um and VSS 1.80% at (658.7, 297.54) um, against the top's 2.4%; with the partition's own 0.43% and 0.40% the own check sums 1.77% and 2.20% against 3%. The top's power check listed each partition with no power of its own (``power/instances.tsv``), since the partition's run had not yet written its power when it ran.
+Figures of the run: setup +83.3 ps (SS), hold +4.6 ps (shift at SS; +5.8 ps at FF), clock latency 537 ps, skew 26 ps, port registers within 15 ps of the mean (limit 47.6 ps), clock slew 33 ps at TT (limit 60), 20.35 mW for the top's own cells at TT on the sustained workload, coverage 99.76% of lines and 97.48% of branches, and the same three mutant survivors as before. The static drop is worst at crossbar beat port buffers in the band's top rows: VDD 1.34% at (494.1, 297.27) um and VSS 1.80% at (658.7, 297.54) um, against the top's 2.4%; with the partition's own 0.43% and 0.40% the own check sums 1.77% and 2.20% against 3%. Since the partition's run had not yet written its power when the top's power was judged, the ir group was run again alone once it had (``--only ir``, folder ``xbs_top-base-ir``, 39 minutes): VDD 1.35% and VSS 1.81%, within 0.01 point of the whole run's figures, which therefore stand.
 
 ``top-signoff-narrow-2``, the same command with ``-D variant=narrow`` on the narrow top routed at ``35abb3b`` (744 x 299 um, 58,566 cells), was started once memory allowed; a first start beside the other two runs was stopped by the kernel for lack of memory after 20 minutes (its Python process held 14 GB). It was stopped after 89 minutes so that the base run could finish its drc. Every group that had reported passed: lock, size, structure, design, equiv, crossings, rtl, placement, bench, power, coverage, grid, macros, lvs, parasitics, electrical, slack, corners, gatesim and ir (VDD 1.38%, VSS 1.77%). Its port audit had reached 5,185 of the 9,630 ports in ``func`` and 4,486 in ``shift`` before the exceptions; clocks, constrained, sdc, exceptions, routing, drc (109 of 474 windows), mutants and levels were not judged. Setup +58.5 ps and hold +1.2 ps at FF are read from its timing reports (``timing/func/SS/setup.rpt``, ``timing/*/FF/hold.rpt``); the run wrote no figures.
