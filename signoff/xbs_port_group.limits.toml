@@ -23,6 +23,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# partition outline fixed at RTL freeze: 85 x 247.68 um (21,052.8 um2), the
+# 60% utilization of the base revision
+[[goal]]
+figure = "die_area_um2"
+max = 21053
+
 # partition share of the 3% static drop, the top has 2.4%
 [limits]
 ir_drop_pct = 0.6

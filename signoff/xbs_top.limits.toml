@@ -62,6 +62,12 @@ output_ns = [0.0, 0.950]
 figure = "bench_cells_per_slot"
 min = 32.0
 
+# outline fixed at RTL freeze: 784 x 299 um in the base revision; the
+# narrow revision, 744 x 299 um, lies within it
+[[goal]]
+figure = "die_area_um2"
+max = 234416
+
 # top share of the 3% static drop, each partition has 0.6%
 [limits]
 ir_drop_pct = 2.4
