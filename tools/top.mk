@@ -16,6 +16,8 @@ TOP_PG_LEF ?= $(PG_DIR)/$(PG).lef
 TOP_PG_LIB ?= $(PG_DIR)/$(PG)_SS.lib
 TOP_PG_FAST_LIB ?= $(PG_DIR)/$(PG)_FF.lib
 TOP_PG_GDS ?= $(PG_DIR)/final.gds
+TOP_PG_CLOCK ?= $(PG_DIR)/$(PG)_SS.clock
+TOP_PG_FAST_CLOCK ?= $(PG_DIR)/$(PG)_FF.clock
 
 TOP_SYNTH_LIBS := $(call slow_libs,$(VT_MAIN)) $(TOP_PG_LIB)
 TOP_SYNTH_LEFS := $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(TOP_PG_LEF)
@@ -99,6 +101,9 @@ $(top_outputs): export SDC_FILE := $(TOP_SDC)
 $(top_outputs): export LIB_FILES := $(TOP_LIBS)
 $(top_outputs): export FAST_LIB_FILES := $(TOP_FAST_LIBS)
 $(top_outputs): export PARTITION_VIEW := $(TOP_PG_LIB)
+$(top_outputs): export PARTITION_FAST_VIEW := $(TOP_PG_FAST_LIB)
+$(top_outputs): export PARTITION_CLOCK := $(TOP_PG_CLOCK)
+$(top_outputs): export PARTITION_FAST_CLOCK := $(TOP_PG_FAST_CLOCK)
 $(top_outputs): export LEF_FILES := $(TOP_LEFS)
 $(top_outputs): export DONT_USE_CELLS := $(TOP_DONT_USE_LAYOUT)
 $(top_outputs): export PLATFORM_DIR := $(PLATFORM_DIR)
@@ -107,7 +112,7 @@ $(top_outputs): export THREADS := $(THREADS)
 .SECONDARY:
 .SECONDEXPANSION:
 $(TOP_LAYOUT_DIR)/%.stamp: FORCE $$(top_prev_$$*)
-	$(call stamp,$(top_prev_$*) $(call top_script,$*) $(top_sources_$*) flow/common.tcl $(ROUTER_HOOKS) $(TOP_SETTINGS) $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(TOP_PG_LIB) $(TOP_PG_FAST_LIB) $(TOP_PG_LEF),$(ROUTER_VERSION) $(TOP) $(OUTLINE) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TOP_LEFS) $(TOP_DONT_USE_LAYOUT))
+	$(call stamp,$(top_prev_$*) $(call top_script,$*) $(top_sources_$*) flow/common.tcl $(ROUTER_HOOKS) $(TOP_SETTINGS) $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(TOP_PG_LIB) $(TOP_PG_FAST_LIB) $(TOP_PG_LEF) $(TOP_PG_CLOCK) $(TOP_PG_FAST_CLOCK),$(ROUTER_VERSION) $(TOP) $(OUTLINE) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TOP_LEFS) $(TOP_DONT_USE_LAYOUT))
 
 $(TOP_LAYOUT_DIR)/%.odb: $(TOP_LAYOUT_DIR)/%.stamp $$(top_prev_$$*)
 	@mkdir -p $(TOP_LAYOUT_DIR)/logs $(TOP_LAYOUT_DIR)/reports
