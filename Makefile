@@ -183,18 +183,21 @@ $(PG_DIR)/$(PG)_%.lib: export VIEW_SOURCE := $(PG_VIEW_SOURCE)
 $(PG_DIR)/$(PG)_%.lib: export VIEW_LEF := $(PG_DIR)/$(PG).lef
 $(PG_DIR)/$(PG)_%.lib: $(PG_DIR)/views_%.stamp
 	@mkdir -p $(PG_DIR)/logs
-	CORNER=$* VIEW_LIB=$@ LIB_FILES="$(call corner_libs,$(VT_MAIN),$*) $(call corner_libs,$(VT_REPAIR),$*) $(MACRO_LIBS)" \
+	CORNER=$* VIEW_LIB=$@ VIEW_CLOCK=$(@:.lib=.clock) LIB_FILES="$(call corner_libs,$(VT_MAIN),$*) $(call corner_libs,$(VT_REPAIR),$*) $(MACRO_LIBS)" \
 	  $(call run_router,flow/views.tcl,$(PG_DIR)/logs/views_$*.log)
 
 $(PG_DIR)/$(PG).lef: $(PG_DIR)/$(PG)_SS.lib
+$(PG_DIR)/$(PG)_%.clock: $(PG_DIR)/$(PG)_%.lib ;
 
 clean-pg:
 	rm -rf $(PG_DIR)
 
 # top level, after the partition whose views it reads
 include tools/top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
+-include checks/pins.mk
+-include tools/handoff.mk
 
 # floorplan and scan check of each placed level
 check_lefs = $(TECH_LEF) $(call cell_lef,$(VT_MAIN)) $(call cell_lef,$(VT_REPAIR))
@@ -244,21 +247,40 @@ ci-flow:
 	$(MAKE) equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/final.odb
 
 # sign-off: every level rebuilt to GDS, the command at each level and
-# outline, then the own checks; each step runs even when one before failed,
-# and the target fails if any did
-SIGNOFF_JOBS ?= 4
+# outline, then the own checks. The partition's run ends before either top
+# run starts, since the top's check of levels reads its verdict; the two
+# outlines then run side by side, each with the jobs that memory allows
+# beside the other. Each step runs even when one before failed, and the
+# target fails if any did.
+SIGNOFF_PG_JOBS ?= 12
+SIGNOFF_TOP_JOBS ?= 4
 signoff_step = { echo "== $(1)"; $(1) || { echo "FAILED: $(1)"; failed="$$failed\n  $(1)"; }; };
 
-signoff:
+.PHONY: signoff-pg signoff-top signoff-top-base signoff-top-narrow signoff-checks
+signoff-top-base:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) --record > $(BUILD)/signoff-$(TOP)-base.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff-$(TOP)-base.log; exit $$status
+
+signoff-top-narrow:
+	signoff run signoff/$(TOP).toml -D variant=narrow -j $(SIGNOFF_TOP_JOBS) --record > $(BUILD)/signoff-$(TOP)-narrow.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff-$(TOP)-narrow.log; exit $$status
+
+signoff-pg:
 	@failed=""; \
 	$(call signoff_step,$(MAKE) gds-pg views-pg) \
 	$(call signoff_step,$(MAKE) gds-top) \
 	$(call signoff_step,$(MAKE) OUTLINE=narrow gds-top) \
-	$(call signoff_step,signoff run signoff/$(PG).toml -j $(SIGNOFF_JOBS) --record) \
-	$(call signoff_step,signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record) \
-	$(call signoff_step,signoff run signoff/$(TOP).toml -D variant=narrow -j $(SIGNOFF_JOBS) --record) \
+	$(call signoff_step,signoff run signoff/$(PG).toml -j $(SIGNOFF_PG_JOBS) --record) \
+	if [ -n "$$failed" ]; then printf "sign-off steps that failed:$$failed\n"; exit 1; fi
+
+signoff-top:
+	$(MAKE) -j 2 -k signoff-top-base signoff-top-narrow
+
+signoff-checks:
+	@failed=""; \
 	$(call signoff_step,$(MAKE) check-floorplan) \
 	$(call signoff_step,$(MAKE) check-flow) \
+	$(call signoff_step,$(MAKE) check-pins) \
 	$(call signoff_step,$(MAKE) xcheck) \
 	$(call signoff_step,$(MAKE) check-scan) \
 	$(call signoff_step,$(MAKE) check-scan OUTLINE=narrow) \
@@ -269,6 +291,14 @@ signoff:
 	$(call signoff_step,$(MAKE) check-ir) \
 	$(call signoff_step,$(MAKE) check-ir OUTLINE=narrow) \
 	$(call signoff_step,$(MAKE) check-sram-power) \
+	if [ -n "$$failed" ]; then printf "sign-off steps that failed:$$failed\n"; exit 1; fi
+
+signoff:
+	@start=$$(date +%s); failed=""; \
+	$(call signoff_step,$(MAKE) signoff-pg) \
+	$(call signoff_step,$(MAKE) signoff-top) \
+	$(call signoff_step,$(MAKE) signoff-checks) \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	if [ -n "$$failed" ]; then printf "sign-off steps that failed:$$failed\n"; exit 1; fi; \
 	echo "every sign-off step passed"
 

@@ -27,6 +27,19 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# the registers' mean clock arrival below the latest, which the view's
+# max_clock_tree_path gives; the top balances its own registers to the mean
+set arrivals [dict values [lindex [::clock_arrival::sinks clk] 1]]
+if {[llength $arrivals] == 0} {
+  error "no register clock arrivals"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set file [open $::env(VIEW_CLOCK) w]
+puts $file [format "registers %d\nregister_mean_ps %.2f\nregister_latest_ps %.2f\nmean_below_latest_ps %.2f" \
+  [llength $arrivals] $mean $latest [expr {$latest - $mean}]]
+close $file
+
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $::env(VIEW_LIB)
 if {$::env(CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
