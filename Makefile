@@ -221,9 +221,11 @@ check-floorplan: gds-pg views-pg
 check-flow: gds-pg
 	python3 checks/flow_results.py $(PG) $(PG_DIR)/reports/final.figures $(PG_DIR)/reports/final.drc.rpt signoff/pending
 	$(MAKE) gds-top
-	python3 checks/flow_results.py $(TOP) $(TOP_DIR)/reports/final.figures $(TOP_DIR)/reports/final.drc.rpt signoff/pending
+	python3 checks/flow_results.py $(TOP) $(TOP_DIR)/reports/final.figures $(TOP_DIR)/reports/final.drc.rpt signoff/pending \
+	  $(TOP_DIR)/reports/final.balance
 	@if [ -f $(TOP_DIR)/narrow/final.odb ]; then \
-	  python3 checks/flow_results.py $(TOP)-narrow $(TOP_DIR)/narrow/reports/final.figures $(TOP_DIR)/narrow/reports/final.drc.rpt signoff/pending; \
+	  python3 checks/flow_results.py $(TOP)-narrow $(TOP_DIR)/narrow/reports/final.figures $(TOP_DIR)/narrow/reports/final.drc.rpt signoff/pending \
+	    $(TOP_DIR)/narrow/reports/final.balance; \
 	else echo "narrow outline not routed in this build: not held"; fi
 
 # continuous integration: the sources against the limits, the bench, its

@@ -78,6 +78,48 @@ if {$unannotated > 0} {
   fail "$unannotated loaded drivers without parasitics"
 }
 
+# the band's register clock mean against each partition copy's, from the
+# arrivals at every register of the flat design
+set offset_failed 0
+if {$::env(CLOCKS) eq "propagated"} {
+  set groups {}
+  dict for {scene pins} [::clock_arrival::sinks clk] {
+    dict for {pin time} $pins {
+      set name [get_full_name $pin]
+      set group [expr {[regexp {^(u_pg\d+)/} $name -> copy] ? $copy : "band"}]
+      dict lappend groups $group $time
+    }
+    break
+  }
+  if {![dict exists $groups band] || [dict size $groups] != 9} {
+    fail "register clock arrivals found for [lsort [dict keys $groups]], the band and 8 partition copies expected"
+  }
+  set band [expr {[tcl::mathop::+ {*}[dict get $groups band]] / double([llength [dict get $groups band]])}]
+  set worst 0.0
+  set sum 0.0
+  foreach copy [lsort -dictionary [dict keys $groups]] {
+    if {$copy eq "band"} {
+      continue
+    }
+    set times [dict get $groups $copy]
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set sum [expr {$sum + $mean}]
+    set offset [expr {$band - $mean}]
+    puts [format "clock %s %s: %d registers, mean %.1f ps, band minus copy %.1f ps" $::env(MODE) $copy [llength $times] $mean $offset]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  set result [format "clock offset %s %s: band mean %.1f ps over %d registers, partitions' mean %.1f ps, band minus partitions %.1f ps, worst copy %.1f ps (window %s ps)" \
+    $::env(MODE) $::env(CORNER) $band [llength [dict get $groups band]] [expr {$sum / 8.0}] [expr {$band - $sum / 8.0}] $worst $::env(CLOCK_WINDOW_PS)]
+  if {abs($worst) > $::env(CLOCK_WINDOW_PS)} {
+    puts "FAIL $result"
+    set offset_failed 1
+  } else {
+    puts "PASS $result"
+  }
+}
+
 set side [dict get {setup max hold min} $::env(CHECK)]
 set worst [sta::worst_slack -$side]
 set total [sta::total_negative_slack -$side]
@@ -90,5 +132,8 @@ set result [format "%s %s %s: worst slack %.1f ps, total %.1f ps, %d failing end
   $::env(CHECK) $::env(MODE) $::env(CORNER) $worst $total $failing $::env(CLOCKS)]
 if {$worst < 0} {
   fail $result
+}
+if {$offset_failed} {
+  fail "$result, but the clock offset is over its window"
 }
 puts "PASS $result"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the flow's last reports of a level to zero router violations and no negative slack."""
+"""Holds the flow's last reports of a level to zero router violations, no negative slack
+and, at the top, the band's clock within its window of the partitions'."""
 import math
 import sys
 from pathlib import Path
@@ -15,14 +16,15 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        print("FAIL usage: flow_results.py LEVEL FIGURES DRC_REPORT PENDING")
+    if len(sys.argv) not in (5, 6):
+        print("FAIL usage: flow_results.py LEVEL FIGURES DRC_REPORT PENDING [BALANCE]")
         return 1
     level, figures, drc, pending = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
+    balance = Path(sys.argv[5]) if len(sys.argv) == 6 else None
     listed = pending_keys(pending)
     failures = 0
 
-    for path in (figures, drc):
+    for path in (figures, drc) + ((balance,) if balance else ()):
         if not path.exists():
             print(f"FAIL {level}: missing input {path}")
             return 1
@@ -51,6 +53,21 @@ def main():
         print(f"FAIL {level}: {drc} is not empty but holds no marker that this script can read")
         return 1
 
+    # the last line of the balance report gives the worst offset and the window
+    offset = None
+    if balance:
+        for line in balance.read_text().splitlines():
+            fields = line.split()
+            if fields and fields[0] == "worst_band_offset_ps":
+                try:
+                    offset, window = float(fields[1]), float(fields[3])
+                except (IndexError, ValueError):
+                    print(f"FAIL {level}: cannot parse '{line}'")
+                    return 1
+        if offset is None:
+            print(f"FAIL {level}: no worst_band_offset_ps in {balance}")
+            return 1
+
     items = dict(slacks)
     items["router_violations"] = markers
     for name, value in sorted(items.items()):
@@ -62,6 +79,16 @@ def main():
             print(f"OPEN {level} {name} {value} (listed as {key})")
         else:
             print(f"FAIL {level} {name} {value}")
+            failures += 1
+
+    if offset is not None:
+        key = f"flow-{level}-band_offset"
+        if abs(offset) <= window:
+            print(f"PASS {level} band_offset_ps {offset} (window {window})")
+        elif key in listed:
+            print(f"OPEN {level} band_offset_ps {offset} (window {window}, listed as {key})")
+        else:
+            print(f"FAIL {level} band_offset_ps {offset} (window {window})")
             failures += 1
 
     return 1 if failures else 0

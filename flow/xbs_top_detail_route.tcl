@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/xbs_top_balance.tcl
 load_scenes 8_global_route
 
 lassign [split $routing_layers -] bottom_layer top_layer
@@ -16,6 +17,7 @@ save_stage 9_detail_route
 
 extract_routes $platform/rcx_patterns.rules
 report_scenes 9_detail_route
+report_balance 9_detail_route
 if {$markers > 0 || $antennas > 0} {
   error "$markers router violations and $antennas antenna violations left"
 }

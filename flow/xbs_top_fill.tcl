@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/xbs_top_balance.tcl
 load_scenes 10_route_repair
 
 filler_placement $filler_cells
@@ -18,3 +19,4 @@ save_stage final
 
 extract_routes $platform/rcx_patterns.rules
 report_scenes final
+report_balance final

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/xbs_top_balance.tcl
 source flow/xbs_top_scan_chains.tcl
 source flow/xbs_top_nets.tcl
 load_scenes 7_timing_repair
@@ -38,4 +39,5 @@ if {$antennas > 0} {
 
 estimate_parasitics -global_routing
 report_scenes 8_global_route
+report_balance 8_global_route
 save_stage 8_global_route

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/xbs_top_balance.tcl
 source flow/xbs_top_scan_chains.tcl
 source flow/xbs_top_nets.tcl
 load_scenes 9_detail_route
@@ -27,6 +28,7 @@ save_stage 10_route_repair
 
 extract_routes $platform/rcx_patterns.rules
 report_scenes 10_route_repair
+report_balance 10_route_repair
 if {$markers > 0 || $antennas > 0} {
   error "$markers router violations and $antennas antenna violations left"
 }

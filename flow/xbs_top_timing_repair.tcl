@@ -1,8 +1,17 @@
 source flow/common.tcl
+source flow/xbs_top_balance.tcl
 source flow/xbs_top_scan_chains.tcl
 source flow/xbs_top_nets.tcl
 load_scenes 6_clock_tree
 use_extraction_rules $platform/rcx_patterns.rules
+estimate_parasitics -placement
+
+# the partitions' pins evened out to the latest, then the band's branches
+# delayed to the partitions' register mean, at the slow and the fast corner,
+# before any repair counts on the tree
+balance_partitions $balance_masters $balance_tolerance
+balance_band $balance_masters $balance_tolerance
+report_balance 6_clock_tree_balanced
 
 # a buffer at every port of the band's own logic; a port that has a lone
 # buffer keeps it. Ports wired to a partition pin have theirs from the
@@ -44,4 +53,5 @@ trace_scan_chains
 
 estimate_parasitics -placement
 report_scenes 7_timing_repair
+report_balance 7_timing_repair
 save_stage 7_timing_repair

@@ -87,13 +87,19 @@ set setup_margin 0
 set clock_wire_layer M5
 set clock_max_skew 30
 
-# the band's register mean must come within this window of the partitions'
-# latest registers, which lie near their mean; the partitions' ingress
-# inputs keep 80 ps of hold margin for a band that runs early, and sign-off
-# judges the hold itself. The tree's latency varies by up to 15 ps from run
-# to run: the narrow outline's band came 40.5 ps ahead of u_pg7 once the
-# partition was rebuilt with its new straps, hence 45 and not 40.
-set partition_window 45
+# the band's register mean against each partition's, whose registers lie
+# the mean_below_latest of its view's .clock file below the view's insertion
+# delay. The tree's branches into the band are resized or get a buffer
+# until each is within the tolerance, which leaves the spread between the
+# partitions' pins.
+set balance_masters {}
+foreach vt {L SL} {
+  foreach size {2 3 4 4f 5 6f 8 10 12f} {
+    lappend balance_masters BUFx${size}_ASAP7_75t_$vt
+  }
+}
+set balance_tolerance 2.0
+set partition_window 10
 
 # repair after the tree, at global route and after detailed routing, in
 # ps. Hold repair pads only the ends under the margin, since by default it
