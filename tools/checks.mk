@@ -96,16 +96,17 @@ FLAT_TOP_NETLIST := $(CHECK_TOP_NETLIST)
 flat_top_spef = $(CHECK_TOP_NETLIST:.v=.spef)
 FLAT_CLOCKS := ideal
 endif
+FLAT_CLOCK_WINDOW_PS ?= 10
 flat_libs = $(call corner_libs,$(VT_MAIN),$(1)) $(call corner_libs,$(VT_REPAIR),$(1)) $(MACRO_LIBS)
 
 # $(1) mode, $(2) corner, $(3) setup or hold
 define flat_run
-MODE=$(1) CORNER=$(2) CHECK=$(3) CLOCKS=$(FLAT_CLOCKS) SDC_FILE=$(TOP_SDC) LIB_FILES="$(call flat_libs,$(2))" \
+MODE=$(1) CORNER=$(2) CHECK=$(3) CLOCKS=$(FLAT_CLOCKS) CLOCK_WINDOW_PS=$(FLAT_CLOCK_WINDOW_PS) SDC_FILE=$(TOP_SDC) LIB_FILES="$(call flat_libs,$(2))" \
   PARTITION_NETLIST=$(FLAT_PG_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   PARTITION_SPEF=$(call flat_pg_spef,$(2)) TOP_SPEF=$(call flat_top_spef,$(2)) \
   REPORT=$(FLAT_DIR)/$(3)_$(1)_$(2).rpt \
   laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/flat_timing.tcl > $(FLAT_DIR)/$(3)_$(1)_$(2).log 2>&1; \
-  status=$$?; grep -e "^PASS" -e "^FAIL" -e "^linked" -e "^  no parasitics" -e "ERROR" $(FLAT_DIR)/$(3)_$(1)_$(2).log | head -n 8; \
+  status=$$?; grep -e "^PASS" -e "^FAIL" -e "^clock" -e "^linked" -e "^  no parasitics" -e "ERROR" $(FLAT_DIR)/$(3)_$(1)_$(2).log | head -n 20; \
   if [ $$status -ne 0 ] || ! grep -q "^PASS" $(FLAT_DIR)/$(3)_$(1)_$(2).log; then failed=$$((failed + 1)); fi;
 endef
 

@@ -87,10 +87,12 @@ top_outputs := $(addprefix $(TOP_LAYOUT_DIR)/,$(addsuffix .odb,$(TOP_STAGES)))
 # procedures that several stages share
 top_sources_4_global_place := flow/$(TOP)_scan_chains.tcl
 top_sources_5_detail_place := flow/$(TOP)_scan_chains.tcl
-top_sources_6_clock_tree := flow/$(TOP)_scan_chains.tcl
-top_sources_7_timing_repair := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl
-top_sources_8_global_route := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl
-top_sources_10_route_repair := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl
+top_sources_6_clock_tree := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_balance.tcl
+top_sources_7_timing_repair := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl flow/$(TOP)_balance.tcl
+top_sources_8_global_route := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl flow/$(TOP)_balance.tcl
+top_sources_9_detail_route := flow/$(TOP)_balance.tcl
+top_sources_10_route_repair := flow/$(TOP)_scan_chains.tcl flow/$(TOP)_nets.tcl flow/$(TOP)_balance.tcl
+top_sources_final := flow/$(TOP)_balance.tcl
 
 $(top_outputs): export DESIGN := $(TOP)
 $(top_outputs): export OUTLINE := $(OUTLINE)
