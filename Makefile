@@ -229,10 +229,10 @@ check-flow: gds-pg
 	else echo "narrow outline not routed in this build: not held"; fi
 
 # continuous integration: the sources against the limits, the bench, its
-# coverage and mutants, beside the flow at full size through routing (the
-# narrow outline through placement), held to the constraints, the floorplan
+# coverage and mutants, beside the flow at full size through routing at
+# every level and in both outlines, held to the constraints, the floorplan
 # and the RTL
-.PHONY: ci ci-sources ci-flow signoff
+.PHONY: ci ci-sources ci-flow ci-layouts signoff
 ci:
 	$(MAKE) -j 2 ci-sources ci-flow
 
@@ -240,13 +240,25 @@ ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4
 	signoff run signoff/$(PG).toml --only lock,design
 
-ci-flow:
+# both outlines side by side once the partition and the netlist are built;
+# the narrow one starts later, so that the two never write a shared stamp
+# at once
+ci-layouts:
+	$(MAKE) gds-pg views-pg synth-top
+	@$(MAKE) gds-top > $(BUILD)/ci-base.log 2>&1 & base=$$!; sleep 45; \
+	$(MAKE) OUTLINE=narrow gds-top > $(BUILD)/ci-narrow.log 2>&1; narrow=$$?; \
+	wait $$base; status=$$?; tail -n 3 $(BUILD)/ci-base.log $(BUILD)/ci-narrow.log; \
+	[ $$status -eq 0 ] && [ $$narrow -eq 0 ]
+
+ci-flow: ci-layouts
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
 	signoff run signoff/$(PG).toml --early $(PG_DIR)/final.def
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/5_detail_place.def
+	signoff run signoff/$(TOP).toml -D variant=narrow --early $(TOP_DIR)/narrow/5_detail_place.def
 	$(MAKE) equiv-pg EQUIV_PG_SOURCE=$(PG_DIR)/final.odb
 	$(MAKE) equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/final.odb
+	$(MAKE) equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/narrow/final.odb
 
 # sign-off: every level rebuilt to GDS, the command at each level and
 # outline, then the own checks. The partition's run ends before either top
