@@ -392,7 +392,7 @@ Block pins on the north and south edges sit straight above and below the partiti
      - 0.119 um
      - 3.3 on M3, 2.5 on M5
 
-No edge needs a pin on every track. The partition's north edge is the densest, and it spreads its pins over M3 and M5, which gives 0.237 um per pin on each layer (6.6 M3 or 4.9 M5 tracks). The south pins under a partition fill M5 at three tracks per pin, so they are split over M3 and M5 as well. The egress pins alternate between M4 and M6 within the band's height, 0.196 um per pin on each layer. All north, south and west pins lie within x = 744 um from the first floorplan.
+No edge needs a pin on every track. The partition's north edge is the densest, at 0.119 um or 2.5 M5 tracks per pin, so every north and south pin of both levels lies on M5 and M3 stays free for the wires that reach them (see the pin plans in ``doc/pins``). The egress pins alternate between M4 and M6 within the band's height, 0.196 um per pin on each layer. All north, south and west pins lie within x = 744 um from the first floorplan.
 
 Layers and the M7 reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

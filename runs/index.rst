@@ -186,6 +186,16 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 0
      - 8,233
      - :doc:`top_port_buffers`
+   * - ``pg-signoff-5``
+     - the same layout rebuilt from a clean build folder on another machine, commit ``4a2a930``
+     - whole sign-off run with ``-j 8``, 27 minutes: SIGNOFF PASS, figures equal to ``pg-signoff-4``
+     - +83.5 (sign-off)
+     - 0
+     - +5.3 ps
+     - none
+     - 0
+     - 8,233
+     - :doc:`partition_signoff`
    * - ``top-route-base-2``
      - top, 784 x 299 um, port buffers, commit ``35abb3b``
      - GDS

@@ -65,3 +65,32 @@ The passing groups were lock, placement, size, structure, design, equiv, crossin
      - ir
 
 The worst VDD point now lies at the foot of the lower retry SRAM pair of port 2, next to the channel. The drop in that corner has not been worked on further, and it stays listed.
+
+Rebuilt partition
+-----------------
+
+``pg-signoff-5`` is ``signoff run signoff/xbs_port_group.toml -j 8 --record`` at commit ``4a2a930``, on the partition rebuilt from an empty build folder on a new machine with eight threads. It ended in SIGNOFF PASS after 27 minutes, 28 groups passed, while the two top layouts were being built beside it. Every figure that it recorded is equal to that of ``pg-signoff-4`` (setup +83.5 ps, hold +5.3 ps, 56.2 mW, 44,207 cells), so ``runs/signoff.csv`` did not change. The views of this build also write the registers' mean clock arrival below the latest for each corner, which the top's clock balance reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers
+     - mean arrival (ps)
+     - latest (ps)
+     - mean below latest (ps)
+   * - SS
+     - 13,621
+     - 241.4
+     - 251.8
+     - 10.4
+   * - TT
+     - 13,621
+     - 182.2
+     - 190.3
+     - 8.1
+   * - FF
+     - 13,621
+     - 148.5
+     - 157.1
+     - 8.6
