@@ -44,8 +44,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=registers",
-      "+test=reset_order",
-      "+test=entries"
+      "+test=entries",
+      "+test=overtake"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,7 +66,7 @@ The implementation plan was reviewed once before any design work, from the speci
    * - Egress summary can't restore cell order. A rejected cell is overtaken by later cells of its VOQ, and source port, class and the resend flag do not tell the reorder buffer which of two cells came first.
      - high
      - Each port numbers the cells of a VOQ at dequeue, 6 bits modulo 64, carried on ``res_req_seq`` and ``egr_seq``. The protocol model then showed that counting outstanding cells is not enough: a cell that waits for its grant can be overtaken by 63 later cells of its VOQ held at the egress, and the next number repeats its own. A VOQ therefore takes no dequeue while one of its retry entries carries the number that its next cell would get.
-     - ``test=uniform`` and ``test=busy_output``, which check ``egr_seq`` of each delivered cell against its dequeue order, and the protocol model (``make model``) with the guard on and, as a seeded fault, off. The case of 63 overtaking cells is not yet a bench run.
+     - ``test=uniform`` and ``test=busy_output``, which check ``egr_seq`` of each delivered cell against its dequeue order, ``test=overtake``, and the protocol model (``make model``) with the guard on and, as a seeded fault, off. In ``test=overtake`` one cell is nacked at each send until 63 later cells of its VOQ have been delivered. The run checks that the port takes no dequeue request of that VOQ while the waiting cell carries the next number, checks ``egr_seq`` of every cell of the VOQ against its request order, and sees the waiting cell delivered once its output is opened.
    * - A port never uses more than two retry entries. Two rejected entries resent in turn, one per slot, filled every slot and kept new cells out.
      - medium
      - The same limit of one speculative resend per entry. The slots without a usable grant then carry new cells while entries are free.

@@ -275,7 +275,7 @@ Addresses are byte addresses. Only aligned 32-bit accesses are defined, and addr
 
 A write to a read-only register is ignored and answered OKAY. An access to an address in none of the rows above is answered DECERR (``0b11``) with read data 0. A register write is applied in one core cycle, so it is applied whole or not at all. The occupancy counts every enqueue taken and every dequeue request issued.
 
-The interface takes one transfer at a time. When a read and a write are both waiting, the order in which they are taken is free, and a master that needs an order waits for the first response.
+The interface takes one transfer at a time. A write is offered once both ``axi_awvalid`` and ``axi_wvalid`` are 1, and an idle interface takes an offered transfer at the second ``axi_aclk`` edge at which it is offered. When a read and a write are offered together, the kind that was not taken last goes first, so the two alternate for as long as both keep waiting. The AXI reset gives the next turn to the read, and a core reset leaves the turn as it was. A waiting transfer is therefore taken after at most two others, the one in progress when it was offered and one of the other kind. Each holds the interface until its response is accepted, and the next transfer is taken at the second ``axi_aclk`` edge after that.
 
 Requests that meet
 ------------------
@@ -304,7 +304,7 @@ Requests that meet
    * - An ``ACK_COUNT`` or ``NACK_COUNT`` write and the slot's update in the same cycle
      - The write wins and that slot's update is lost.
    * - A read and a write offered together on AXI
-     - The order is free.
+     - They are taken in turn, as given under Registers.
    * - The picked VOQ has an unacknowledged cell with the number its next cell would get
      - No dequeue request in that slot, and the class pointer moves past that output.
 

@@ -196,6 +196,16 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 0
      - 8,233
      - :doc:`partition_signoff`
+   * - ``bench-tails``
+     - bench, ``test=overtake`` and the AXI turn in ``test=registers``, on the RTL and on faulty copies
+     - bench runs and the sign-off's bench, design, coverage and mutants groups
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_tails`
    * - ``top-route-base-2``
      - top, 784 x 299 um, port buffers, commit ``35abb3b``
      - GDS

@@ -225,6 +225,13 @@ module xbs_tb;
   logic seen_rvalid;
   logic [31:0] seen_rdata;
   logic [1:0] seen_rresp;
+  logic [PORTS-1:0] seen_beat_valid;
+  logic [PORTS-1:0][BEAT_BITS-1:0] seen_beat_data;
+  logic [PORTS-1:0] seen_egr_valid;
+  logic [PORTS-1:0][PORT_BITS-1:0] seen_egr_src_port;
+  logic [PORTS-1:0][CLASS_BITS-1:0] seen_egr_class;
+  logic [PORTS-1:0] seen_egr_resend;
+  logic [PORTS-1:0][SEQ_BITS-1:0] seen_egr_seq;
 
   always @(negedge clk) begin
     seen_cell_ready = ing_cell_ready;
@@ -239,6 +246,13 @@ module xbs_tb;
     seen_rvalid = axi_rvalid;
     seen_rdata = axi_rdata;
     seen_rresp = axi_rresp;
+    seen_beat_valid = xbar_beat_valid;
+    seen_beat_data = xbar_beat_data;
+    seen_egr_valid = egr_valid;
+    seen_egr_src_port = egr_src_port;
+    seen_egr_class = egr_class;
+    seen_egr_resend = egr_resend;
+    seen_egr_seq = egr_seq;
   end
 
   // AXI master state
@@ -259,6 +273,7 @@ module xbs_tb;
   bit read_open = 0;
   bit write_address_taken = 0;
   bit write_data_taken = 0;
+  bit read_taken_last = 0;
   int axi_reset_edges = 0;
   int release_edges = -1;
   longint last_axi_edge = 0;
@@ -430,6 +445,93 @@ module xbs_tb;
     xbar_out_ready = ready;
   endfunction
 
+  // overtake run: one cell of a VOQ is nacked at each send while later cells of that VOQ pass it
+  localparam int OVERTAKE_PORT = 5;
+  localparam int OVERTAKE_OUTPUT = 22;
+  localparam int OVERTAKE_CLASS = 2;
+  localparam int OVERTAKE_VOQ = OVERTAKE_OUTPUT * CLASSES + OVERTAKE_CLASS;
+
+  bit overtake_on = 0;
+  bit overtake_open = 0;
+  int wait_serial = -1;
+  int wait_number = -1;
+  bit wait_delivered = 0;
+  longint wait_delivered_cycle = -1;
+  longint wait_send_cycle [$];
+  longint open_cycle = -1;
+  int voq_requests = 0;
+  longint last_request_cycle = -1;
+  int later_numbers [$];
+  int later_delivered = 0;
+
+  function automatic void overtake_cycle(input longint last);
+    int p;
+    int j;
+    p = OVERTAKE_PORT;
+    j = OVERTAKE_OUTPUT;
+
+    // dequeue requests of the VOQ, numbered in request order
+    if (seen_deq_valid[p] === 1'b1 && int'(seen_deq_voq[p]) == OVERTAKE_VOQ) begin
+      int number;
+      number = voq_requests % (1 << SEQ_BITS);
+      if (wait_number < 0) begin
+        wait_number = number;
+      end else begin
+        if (!wait_delivered && number == wait_number) begin
+          bench_fail($sformatf("cycle %0d port %0d: dequeue of VOQ %0d gets number %0d, which serial %0d still carries unacknowledged",
+                               last, p, OVERTAKE_VOQ, number, wait_serial));
+        end
+        later_numbers.push_back(number);
+      end
+      voq_requests++;
+      last_request_cycle = last;
+    end
+
+    // sends of the waiting cell, seen at beat 0 in c3
+    if (seen_beat_valid[p] === 1'b1 && beat_index(seen_beat_data[p]) == 0 && !wait_delivered) begin
+      if (wait_serial < 0) begin
+        wait_serial = beat_serial(seen_beat_data[p]);
+      end
+      if (beat_serial(seen_beat_data[p]) == wait_serial) begin
+        wait_send_cycle.push_back(last);
+        open_cycle = last + 1;
+      end
+    end
+
+    // summaries of the VOQ at its output; only the waiting cell is ever resent
+    if (seen_egr_valid[j] === 1'b1 && int'(seen_egr_src_port[j]) == p && int'(seen_egr_class[j]) == OVERTAKE_CLASS) begin
+      if (seen_egr_resend[j] === 1'b1) begin
+        if (wait_delivered || int'(seen_egr_seq[j]) != wait_number) begin
+          bench_fail($sformatf("cycle %0d output %0d: resent cell of port %0d delivered with number %0d, expected serial %0d with %0d",
+                               last, j, p, seen_egr_seq[j], wait_serial, wait_number));
+        end
+        wait_delivered = 1;
+        wait_delivered_cycle = last;
+      end else if (later_numbers.size() == 0) begin
+        bench_fail($sformatf("cycle %0d output %0d: cell of port %0d delivered with number %0d before its request",
+                             last, j, p, seen_egr_seq[j]));
+      end else begin
+        int expected;
+        expected = later_numbers.pop_front();
+        if (int'(seen_egr_seq[j]) != expected) begin
+          bench_fail($sformatf("cycle %0d output %0d: cell of port %0d delivered with number %0d, expected %0d by request order",
+                               last, j, p, seen_egr_seq[j], expected));
+        end
+        later_delivered++;
+      end
+    end
+
+    // the output takes a cell only in the slot after a send of the waiting cell
+    xbar_out_ready[j] = overtake_open || cycle == open_cycle;
+  endfunction
+
+  // the waiting cell is sent in every other slot
+  function automatic bit wait_steady();
+    int n;
+    n = wait_send_cycle.size();
+    return n >= 4 && wait_send_cycle[n-1] - wait_send_cycle[n-2] == 8 && wait_send_cycle[n-2] - wait_send_cycle[n-3] == 8;
+  endfunction
+
   // AXI handshakes at an axi_aclk edge, from the values of the cycle before it
   function automatic void axi_edge();
     hs_ar = axi_arvalid && seen_arready === 1'b1;
@@ -457,6 +559,7 @@ module xbs_tb;
       read_open = 0;
       write_address_taken = 0;
       write_data_taken = 0;
+      read_taken_last = 0;
       -> axi_tick;
       return;
     end
@@ -480,6 +583,7 @@ module xbs_tb;
         bench_fail($sformatf("cycle %0d: read address taken while another transfer is open", cycle));
       end
       read_open = 1;
+      read_taken_last = 1;
       edge_ar = cycle;
     end
     if (hs_aw || hs_w) begin
@@ -491,6 +595,7 @@ module xbs_tb;
           bench_fail($sformatf("cycle %0d: second write address taken", cycle));
         end
         write_address_taken = 1;
+        read_taken_last = 0;
         edge_aw = cycle;
       end
       if (hs_w) begin
@@ -550,6 +655,9 @@ module xbs_tb;
     check_axi_clock();
     drive_ingress();
     drive_ready();
+    if (overtake_on) begin
+      overtake_cycle(cycle - 1);
+    end
   end
 
   always @(posedge clk) begin
@@ -1431,6 +1539,130 @@ module xbs_tb;
                 $sformatf("VOQ_NACKS[%0d][%0d]", port, voq));
   endtask
 
+  // a read and a write kept offered together from an idle interface: the kind not taken last goes
+  // first, then they alternate, each taken at the second axi_aclk edge after the response before it
+  task automatic axi_order(input int count, input int first_limit, input string when);
+    logic [15:0] read_address [4];
+    logic [31:0] read_value [4];
+    logic [31:0] read_mask [4];
+    logic [15:0] write_address [4];
+    logic [3:0] write_strobe [4];
+    int reads;
+    int writes;
+    int edges;
+    int since;
+    int limit;
+    bit read_next;
+    string order;
+
+    read_address[0] = ADDR_ID;
+    read_value[0] = ID_VALUE;
+    read_mask[0] = '1;
+    read_address[1] = ADDR_CONFIG;
+    read_value[1] = CONFIG_VALUE;
+    read_mask[1] = 32'h00ff_ffff;
+    read_address[2] = voq_address(31, 127, 1);
+    read_value[2] = 32'(u_model.voq_nacks[31][127] - nack_base[31][127]);
+    read_mask[2] = '1;
+    read_address[3] = ADDR_NACK_COUNT;
+    read_value[3] = u_model.nack_count - nack_count_base;
+    read_mask[3] = '1;
+    write_address[0] = ADDR_ID;
+    write_strobe[0] = 4'hf;
+    write_address[1] = voq_address(4, 17, 0);
+    write_strobe[1] = 4'hf;
+    write_address[2] = ADDR_NACK_COUNT;
+    write_strobe[2] = 4'h0;
+    write_address[3] = ADDR_CONFIG;
+    write_strobe[3] = 4'hf;
+
+    reads = 0;
+    writes = 0;
+    edges = 0;
+    since = 0;
+    limit = first_limit;
+    read_next = !read_taken_last;
+    order = "";
+    @(axi_tick);
+    axi_arvalid = 1'b1;
+    axi_araddr = read_address[0];
+    axi_awvalid = 1'b1;
+    axi_awaddr = write_address[0];
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'hffff_ffff;
+    axi_wstrb = write_strobe[0];
+    while ((reads < count || writes < count) && edges < 400) begin
+      @(axi_tick);
+      edges++;
+      since++;
+      if (hs_ar || hs_aw) begin
+        bit other_waiting;
+        string taken;
+        string other;
+        other_waiting = hs_ar ? axi_awvalid && axi_wvalid : axi_arvalid;
+        taken = hs_ar ? "read" : "write";
+        other = hs_ar ? "write" : "read";
+        order = {order, hs_ar ? "R" : "W"};
+        if (other_waiting && hs_ar != read_next) begin
+          bench_fail($sformatf("cycle %0d: %s taken while a %s waited with the turn (order %s)", cycle, taken, other, order));
+        end
+        if (since > limit) begin
+          bench_fail($sformatf("cycle %0d: %s taken %0d axi_aclk edges after the last response, limit %0d (order %s)",
+                               cycle, taken, since, limit, order));
+        end
+        read_next = !hs_ar;
+      end
+      if (hs_ar) begin
+        axi_arvalid = 1'b0;
+      end
+      if (hs_aw) begin
+        axi_awvalid = 1'b0;
+      end
+      if (hs_w) begin
+        axi_wvalid = 1'b0;
+      end
+      if (hs_r) begin
+        if (got_rresp !== RESP_OKAY || (got_rdata & read_mask[reads % 4]) !== (read_value[reads % 4] & read_mask[reads % 4])) begin
+          bench_fail($sformatf("cycle %0d: read of %h in turn answered %h %b, expected %h", cycle, read_address[reads % 4],
+                               got_rdata, got_rresp, read_value[reads % 4]));
+        end
+        reads++;
+        if (reads < count) begin
+          axi_arvalid = 1'b1;
+          axi_araddr = read_address[reads % 4];
+        end
+      end
+      if (hs_b) begin
+        if (got_bresp !== RESP_OKAY) begin
+          bench_fail($sformatf("cycle %0d: write of %h in turn answered %b", cycle, write_address[writes % 4], got_bresp));
+        end
+        writes++;
+        if (writes < count) begin
+          axi_awvalid = 1'b1;
+          axi_awaddr = write_address[writes % 4];
+          axi_wvalid = 1'b1;
+          axi_wstrb = write_strobe[writes % 4];
+        end
+      end
+      if (hs_r || hs_b) begin
+        since = 0;
+        limit = 2;
+      end
+    end
+    if (reads < count || writes < count) begin
+      bench_fail($sformatf("cycle %0d: %0d reads and %0d writes of %0d each done in turn %s", cycle, reads, writes, count, when));
+    end
+    $display("cycle %0d: reads and writes offered together %s taken in the order %s", cycle, when, order);
+  endtask
+
+  task automatic axi_reset_pulse(input int hold);
+    @(axi_tick);
+    axi_aresetn = 1'b0;
+    axi_reset_edges = 0;
+    while (axi_reset_edges < hold) @(axi_tick);
+    axi_aresetn = 1'b1;
+  endtask
+
   task automatic run_registers();
     logic [15:0] decode_errors [8];
     int checked;
@@ -1551,11 +1783,90 @@ module xbs_tb;
     end
     expect_read(ADDR_ACK_COUNT, 0, '1, RESP_OKAY, "ACK_COUNT after unmapped writes");
 
+    // reads and writes in turn, and the read first after the AXI reset
+    axi_order(4, 2, "after a read");
+    expect_write(ADDR_ID, 32'h0, 4'hf, RESP_OKAY, "XBS_ID (read only)");
+    axi_order(3, 2, "after a write");
+    expect_read(ADDR_ID, ID_VALUE, '1, RESP_OKAY, "XBS_ID");
+    axi_reset_pulse(4);
+    axi_order(2, 16, "after the AXI reset");
+
     // counting again from zero
     traffic_all(TRAFFIC_UNIFORM, 20);
     cycles(200);
     drain(8000);
     check_counts("counted from the clear");
+  endtask
+
+  // one cell of a VOQ is nacked at each send until 63 later cells of its VOQ have been delivered,
+  // so that the next request of that VOQ would repeat its number
+  task automatic run_overtake();
+    int later;
+    int held;
+    longint start;
+
+    later = (1 << SEQ_BITS) - 1 + 5;
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    voq_requests = u_model.dequeued[OVERTAKE_PORT][OVERTAKE_VOQ];
+    overtake_on = 1;
+
+    // the other ports keep the remaining outputs busy
+    excluded_outputs[OVERTAKE_OUTPUT] = 1'b1;
+    traffic_all(TRAFFIC_UNIFORM, 30);
+    port_mode[OVERTAKE_PORT] = TRAFFIC_FIXED;
+    port_output[OVERTAKE_PORT] = OVERTAKE_OUTPUT;
+    port_class[OVERTAKE_PORT] = OVERTAKE_CLASS;
+    port_budget[OVERTAKE_PORT] = 1;
+
+    // first cell, until it is sent on a grant in every other slot
+    start = cycle;
+    while (!wait_steady() && cycle - start < 1000) @(posedge clk);
+    if (!wait_steady()) begin
+      bench_report();
+      bench_fail($sformatf("overtake: serial %0d sent %0d times, not in every other slot", wait_serial, wait_send_cycle.size()));
+      return;
+    end
+    $display("cycle %0d: port %0d serial %0d of VOQ %0d (number %0d) nacked %0d times, now sent in every other slot",
+             cycle, OVERTAKE_PORT, wait_serial, OVERTAKE_VOQ, wait_number, wait_send_cycle.size());
+
+    // later cells of the VOQ go in the slots between
+    port_budget[OVERTAKE_PORT] = later;
+    start = cycle;
+    while (later_delivered < (1 << SEQ_BITS) - 1 && cycle - start < 3000) @(posedge clk);
+    if (later_delivered < (1 << SEQ_BITS) - 1) begin
+      bench_report();
+      bench_fail($sformatf("overtake: %0d later cells delivered in %0d cycles", later_delivered, cycle - start));
+      return;
+    end
+
+    // requests stay held while the waiting cell carries the next number
+    held = wait_send_cycle.size();
+    cycles(96);
+    held = wait_send_cycle.size() - held;
+    if (wait_delivered || later_delivered != (1 << SEQ_BITS) - 1 || u_model.occupancy[OVERTAKE_PORT][OVERTAKE_VOQ] == 0
+        || held < 10) begin
+      bench_fail($sformatf("overtake: hold not reached (waiting cell delivered %b, %0d later cells delivered, %0d cells in the VOQ, %0d sends)",
+                           wait_delivered, later_delivered, u_model.occupancy[OVERTAKE_PORT][OVERTAKE_VOQ], held));
+    end
+    $display("cycle %0d: %0d later cells delivered, last request at cycle %0d, %0d cells held in VOQ %0d while serial %0d was nacked %0d more times",
+             cycle, later_delivered, last_request_cycle, u_model.occupancy[OVERTAKE_PORT][OVERTAKE_VOQ], OVERTAKE_VOQ, wait_serial, held);
+
+    // output opened, and the waiting cell leaves before any further request
+    overtake_open = 1'b1;
+    start = cycle;
+    while (!wait_delivered && cycle - start < 200) @(posedge clk);
+    if (!wait_delivered) begin
+      bench_fail($sformatf("overtake: serial %0d not delivered %0d cycles after its output opened", wait_serial, cycle - start));
+    end
+    $display("cycle %0d: serial %0d delivered at cycle %0d after %0d sends, with number %0d",
+             cycle, wait_serial, wait_delivered_cycle, wait_send_cycle.size(), wait_number);
+    drain(4000);
+    if (later_delivered != later) begin
+      bench_fail($sformatf("overtake: %0d of %0d later cells delivered", later_delivered, later));
+    end
+    overtake_on = 0;
   endtask
 
   initial begin
@@ -1583,10 +1894,12 @@ module xbs_tb;
       "fast_ingress": watchdog_cycles = 5000;
       "hotspot": watchdog_cycles = 12000;
       "entries": watchdog_cycles = 12000;
+      "overtake": watchdog_cycles = 4000;
       default: watchdog_cycles = 10000;
     endcase
 
-    start_up(test_name == "reset_order");
+    // the top runs overtake in place of reset_order, so it starts the same way
+    start_up(test_name == "reset_order" || test_name == "overtake");
     case (test_name)
       "workload": run_workload(6, 720, 1);
       "fast_ingress": run_workload(1, 200, 0);
@@ -1600,6 +1913,7 @@ module xbs_tb;
       "registers": run_registers();
       "entries": run_entries();
       "reset_order": run_reset_order();
+      "overtake": run_overtake();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
