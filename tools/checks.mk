@@ -79,7 +79,7 @@ check-scan: check-scan-pg $(CHECK_TOP_NETLIST)
 # flat timing of the top with eight partition copies, setup at SS and hold at FF.
 # A final level is read as its sign-off run left it, a placed one with
 # estimated parasitics, and clocks propagate once the top has its tree.
-FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_DIR := $(CHECKS_DIR)/flat_timing/$(OUTLINE)
 ifeq ($(CHECK_PG_STAGE),final)
 FLAT_PG_NETLIST := $(CHECK_PG_RUN)/layout/final.v
 flat_pg_spef = $(CHECK_PG_RUN)/parasitics/$(1).spef
