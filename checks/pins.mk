@@ -13,3 +13,9 @@ pin-plan:
 
 check-pins:
 	python3 checks/kept_edges.py $(PIN_BASE_DEF) $(PIN_NARROW_DEF)
+
+# supply feed points of the top's bumps, which sign-off's static drop reads
+.PHONY: bumps
+bumps:
+	python3 checks/bumps.py $(PIN_BASE_DEF) signoff/$(TOP).base.bumps.toml
+	python3 checks/bumps.py $(PIN_NARROW_DEF) signoff/$(TOP).narrow.bumps.toml

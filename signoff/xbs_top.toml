@@ -1,4 +1,4 @@
-include = ["signoff/xbs_top.limits.toml", "signoff/xbs_top.$variant.toml"]
+include = ["signoff/xbs_top.limits.toml", "signoff/xbs_top.$variant.toml", "signoff/xbs_top.$variant.bumps.toml"]
 name = "xbs_top-$variant"
 design = "designs/xbs_top.json"
 
