@@ -129,6 +129,10 @@ check-slvt:
 check-ir:
 	python3 checks/ir_sum.py $(CHECK_TOP_RUN) $(CHECK_PG_RUN)
 
-# SRAM power of the partition's workload against the budgets
-check-sram-power:
-	python3 checks/sram_power.py $(CHECK_PG_RUN)
+# SRAM power of the partition's workload against the budgets, and the SRAM clocks
+# of the sustained workload against the floor of the SRAM liberty
+check-sram-power: $(BENCH_BINARY)
+	@mkdir -p $(CHECKS_DIR)
+	$(BENCH_BINARY) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(CHECKS_DIR)/sram_workload.log 2>&1
+	python3 checks/sram_power.py --bench $(CHECKS_DIR)/sram_workload.log --liberty $(MACRO_LIBS) \
+	  --design designs/$(PG).json $(CHECK_PG_RUN)
