@@ -253,12 +253,21 @@ ci-layouts:
 ci-flow: ci-layouts
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
-	signoff run signoff/$(PG).toml --early $(PG_DIR)/final.def
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/5_detail_place.def
-	signoff run signoff/$(TOP).toml -D variant=narrow --early $(TOP_DIR)/narrow/5_detail_place.def
+	$(MAKE) -j 3 ci-early-pg ci-early-base ci-early-narrow
 	$(MAKE) equiv-pg EQUIV_PG_SOURCE=$(PG_DIR)/final.odb
 	$(MAKE) equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/final.odb
 	$(MAKE) equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/narrow/final.odb
+
+# early sign-off of each level and outline, side by side; the equivalence
+# checks run one after the other, since each make checks the stamps that
+# they share
+.PHONY: ci-early-pg ci-early-base ci-early-narrow
+ci-early-pg:
+	signoff run signoff/$(PG).toml --early $(PG_DIR)/final.def
+ci-early-base:
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/5_detail_place.def
+ci-early-narrow:
+	signoff run signoff/$(TOP).toml -D variant=narrow --early $(TOP_DIR)/narrow/5_detail_place.def
 
 # sign-off: every level rebuilt to GDS, the command at each level and
 # outline, then the own checks. The partition's run ends before either top
