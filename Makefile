@@ -332,3 +332,5 @@ images: picture-pg route-picture-pg picture-top route-picture-top
 	convert $(PG_DIR)/route.png -resize 260x doc/images/$(PG)_routed.png
 	convert $(TOP_DIR)/place.png -resize 800x doc/images/$(TOP)_placed.png
 	convert $(TOP_DIR)/route.png -resize 1000x doc/images/$(TOP)_routed.png
+	$(MAKE) OUTLINE=narrow route-picture-top
+	convert $(TOP_DIR)/narrow/route.png -resize 800x doc/images/$(TOP)_narrow_routed.png
