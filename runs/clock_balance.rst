@@ -47,4 +47,30 @@ Offsets are the band's register mean less a partition copy's, the worst copy in 
 
 The base outline holds the window at both corners. The narrow outline does not. Its partitions' clock pins hang about 25 ps deeper in the trunk than in the base outline (pin arrivals of 286 to 298 ps at SS against 265 to 274 ps), and that trunk is mostly wire, whose delay is the same at both corners under the one set of RC rules, while the band's branches are mostly cells, which speed up by a third at FF. A branch delay that is right at SS is therefore 14 ps short at FF, and every cell that the balance step can add moves both corners together. The step was run in three forms on these layouts: at SS alone, inside the tree stage (base global route -6.4 ps at FF, worst copy -11.7 ps; narrow not completed), at both corners on the band's branches alone (the narrow outline's largest branch 5.1 ps late at SS and 11.5 ps early at FF), and in the form above. None brings the narrow outline's FF offset within 10 ps, and the miss stays listed in the pending rows with its figure.
 
+Flat check
+----------
+
+The flat timing check reads the netlists and SPEF files that the sign-off runs extracted and averages the clock arrival over every register of the band and of each partition copy. It shows the band later than the flow's reports do, in both outlines and at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - SS, flow
+     - SS, flat
+     - FF, flow
+     - FF, flat
+   * - base (``top-signoff-base-4``)
+     - +0.3 (+1.8)
+     - +12.0 (+14.3)
+     - -2.6 (-8.1)
+     - +6.1 (+14.7)
+   * - narrow (``top-signoff-narrow-3``)
+     - +3.1 (+10.7)
+     - +15.4 (+21.3)
+     - -10.6 (-17.5)
+     - -1.9 (-9.2)
+
+The difference is 12 ps at SS and 8.7 ps at FF in both outlines, so it is a bias between the router's extraction and sign-off's on the band's tree, with the partitions' own trees taken from their views in the flow and from their extracted netlists in the flat check. Flat setup and hold pass in both outlines at both corners (base hold +5.1 ps func and +4.5 ps shift, narrow +0.7 ps in both modes), so the narrow outline's hold miss at ``scan_out[2..4]`` is gone, but the offset misses its window of 10 ps. The next step is to aim the balance at the partitions' mean less these measured differences, and to judge it with the flat check. The layouts of this commit were not rebuilt for it, since each top sign-off run takes over three hours.
+
 Not tried: repeaters on the trunk's long wires, which would make the partitions' side scale with the corner as the band's does, and moving the band's branches deeper into the trunk.
