@@ -1,34 +1,3 @@
-// clocked cycles at each SRAM clock pin, bound into the macro models that RTL and
-// netlist runs share
-package xbs_tb_sram_pkg;
-  bit counting = 1'b0;
-  longint cycles = 0;
-  longint clocked [string];
-  string pin_name [string];
-endpackage
-
-module xbs_tb_sram_clock #(
-  parameter string PIN = "clk"
-) (
-  input logic clk
-);
-
-  string path;
-
-  initial begin
-    path = $sformatf("%m");
-    xbs_tb_sram_pkg::clocked[path] = 0;
-    xbs_tb_sram_pkg::pin_name[path] = PIN;
-  end
-
-  always @(posedge clk) begin
-    if (xbs_tb_sram_pkg::counting) begin
-      xbs_tb_sram_pkg::clocked[path]++;
-    end
-  end
-
-endmodule
-
 module xbs_tb;
 
   timeunit 1ns;
@@ -72,16 +41,6 @@ module xbs_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
-  end
-
-  bind fakeram7_128x64 xbs_tb_sram_clock #(.PIN("fakeram7_128x64 clk")) u_clk_count (.clk(clk));
-  bind fakeregfile_64x64 xbs_tb_sram_clock #(.PIN("fakeregfile_64x64 rclk")) u_rclk_count (.clk(rclk));
-  bind fakeregfile_64x64 xbs_tb_sram_clock #(.PIN("fakeregfile_64x64 wclk")) u_wclk_count (.clk(wclk));
-
-  always @(posedge clk) begin
-    if (xbs_tb_sram_pkg::counting) begin
-      xbs_tb_sram_pkg::cycles++;
-    end
   end
 
   // design under test
@@ -331,37 +290,6 @@ module xbs_tb;
         u_model.report_port(p);
         $display("  bench: offer %0d answers %0d budget %0d", offer_voq[p], answer_serial[p].size(), port_budget[p]);
       end
-    end
-  endfunction
-
-  // fewest and most clocked cycles of each kind of SRAM clock pin
-  function automatic void sram_clock_report();
-    string kinds [3] = '{"fakeram7_128x64 clk", "fakeregfile_64x64 rclk", "fakeregfile_64x64 wclk"};
-    /*verilator unroll_disable*/
-    foreach (kinds[k]) begin
-      int pins;
-      longint fewest;
-      longint most;
-      string busiest;
-      pins = 0;
-      fewest = -1;
-      most = -1;
-      busiest = "none";
-      /*verilator unroll_disable*/
-      foreach (xbs_tb_sram_pkg::clocked[path]) begin
-        if (xbs_tb_sram_pkg::pin_name[path] == kinds[k]) begin
-          pins++;
-          if (fewest < 0 || xbs_tb_sram_pkg::clocked[path] < fewest) begin
-            fewest = xbs_tb_sram_pkg::clocked[path];
-          end
-          if (xbs_tb_sram_pkg::clocked[path] > most) begin
-            most = xbs_tb_sram_pkg::clocked[path];
-            busiest = path;
-          end
-        end
-      end
-      $display("SRAM clocks %s: %0d pins clocked in %0d to %0d of %0d cycles, most at %s", kinds[k], pins, fewest, most,
-               xbs_tb_sram_pkg::cycles, busiest);
     end
   endfunction
 
@@ -1033,15 +961,9 @@ module xbs_tb;
     end else begin
       while (u_model.judged_slot < first + 64) @(posedge clk);
       start_acks = u_model.ack_total;
-      // sram clock counts start and stop between edges, so the window holds whole cycles
-      @(negedge clk);
-      xbs_tb_sram_pkg::counting = 1'b1;
       while (u_model.judged_slot < first + 64 + 512) @(posedge clk);
       end_acks = u_model.ack_total;
-      @(negedge clk);
-      xbs_tb_sram_pkg::counting = 1'b0;
       $display("FIGURE cells_per_slot %0.2f", real'(end_acks - start_acks) / 512.0);
-      sram_clock_report();
     end
   endtask
 
