@@ -130,9 +130,19 @@ check-ir:
 	python3 checks/ir_sum.py $(CHECK_TOP_RUN) $(CHECK_PG_RUN)
 
 # SRAM power of the partition's workload against the budgets, and the SRAM clocks
-# of the sustained workload against the floor of the SRAM liberty
-check-sram-power: $(BENCH_BINARY)
+# of the sustained workload against the floor of the SRAM liberty, counted by a
+# bench build of its own with checks/sram_clocks.sv bound into the macro models
+SRAM_BENCH_DIR := $(CHECKS_DIR)/sram_bench
+SRAM_BENCH_BINARY := $(SRAM_BENCH_DIR)/obj/Vxbs_tb
+
+$(SRAM_BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) checks/sram_clocks.sv
+	@mkdir -p $(SRAM_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+	  --top-module xbs_tb -Mdir $(SRAM_BENCH_DIR)/obj -o Vxbs_tb $(BENCH_RTL) $(BENCH_SOURCES) checks/sram_clocks.sv \
+	  > $(SRAM_BENCH_DIR)/build.log 2>&1 || { tail -40 $(SRAM_BENCH_DIR)/build.log; exit 1; }
+
+check-sram-power: $(SRAM_BENCH_BINARY)
 	@mkdir -p $(CHECKS_DIR)
-	$(BENCH_BINARY) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(CHECKS_DIR)/sram_workload.log 2>&1
+	$(SRAM_BENCH_BINARY) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(CHECKS_DIR)/sram_workload.log 2>&1
 	python3 checks/sram_power.py --bench $(CHECKS_DIR)/sram_workload.log --liberty $(MACRO_LIBS) \
 	  --design designs/$(PG).json $(CHECK_PG_RUN)
