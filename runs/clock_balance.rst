@@ -65,7 +65,7 @@ The flat timing check reads the netlists and SPEF files that the sign-off runs e
      - +12.0 (+14.3)
      - -2.6 (-8.1)
      - +6.1 (+14.7)
-   * - narrow (``top-signoff-narrow-3``)
+   * - narrow (``top-signoff-narrow-4``)
      - +3.1 (+10.7)
      - +15.4 (+21.3)
      - -10.6 (-17.5)

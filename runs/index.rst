@@ -247,6 +247,66 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 7,266
      - :doc:`top_signoff`
 
+   * - ``top-balance``
+     - top, both outlines, clock balance after the tree, commit ``bbd1f0a``
+     - GDS
+     - +42.3 base, +49.4 narrow (flow, extracted)
+     - 0
+     - +15.0 ps at FF (flow)
+     - none
+     - 0
+     - 7,304 and 7,298
+     - :doc:`clock_balance`
+   * - ``rebuild-b``
+     - both levels and outlines rebuilt from a fresh clone of ``bbd1f0a``
+     - GDS
+     - the same
+     - 0
+     - the same
+     - none
+     - 0
+     - the same
+     - :doc:`repeatable_builds`
+   * - ``top-signoff-base-3``, ``top-signoff-narrow-3``
+     - top, both outlines, layouts of ``bbd1f0a``
+     - stopped: base by the kernel for lack of memory after 13 minutes, narrow after 52 minutes with 21 groups passed
+     - 
+     - 
+     - +1.1 ps at FF (narrow)
+     - 
+     - 
+     - 
+     - :doc:`top_signoff`
+   * - ``top-signoff-base-4``
+     - top, 784 x 299 um, layout of ``bbd1f0a``, run at ``a7ab09f``
+     - whole sign-off run, 2 h 21 min beside the narrow run: 28 groups passed, design failed on the bench's SRAM clock counters
+     - +47.1 (sign-off)
+     - 0
+     - +6.7 ps
+     - none
+     - 0
+     - 7,304
+     - :doc:`top_signoff`
+   * - ``top-signoff-narrow-4``
+     - top, 744 x 299 um, layout of ``bbd1f0a``, run at ``7399a54``
+     - whole sign-off run, 2 h 22 min: 28 groups passed, design failed as in the base run
+     - +47.8 (sign-off)
+     - 0
+     - +1.1 ps
+     - none
+     - 0
+     - 7,298
+     - :doc:`top_signoff`
+   * - ``top-bench-base``, ``top-bench-narrow``
+     - the groups that read the bench, again on the bench without the counters, commit ``f446f68``
+     - design, bench, coverage and gatesim passed in both outlines (SIGNOFF PARTIAL, as for any partial run); power and mutants not run again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_signoff`
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
-``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``pg-signoff-4`` (equal to those of ``pg-signoff-3``) and of ``top-signoff-base-2``.
+``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``pg-signoff-5`` (equal to those of ``pg-signoff-4``), ``top-signoff-base-4`` and ``top-signoff-narrow-4``.

@@ -30,3 +30,8 @@ Hold margins
 ------------
 
 The routed hold repair works to 15 ps (``hold_margin_routed``) against the router's own extraction. Sign-off's extraction gives less hold at the same ends: the narrow top's worst hold at FF is +15.0 ps in the flow's final report and +1.1 ps in ``top-signoff-narrow-3`` (``u_pg2`` into ``u_resolver.in_entry[51]``), a difference of 13.9 ps. The earlier top runs had measured up to 13 ps. The margin of 15 ps covers both, so sign-off hold is positive on the rebuilt layout at both outlines. The partition keeps its margin of 5 ps, with which ``pg-signoff-4`` and ``pg-signoff-5`` gave +5.3 ps.
+
+Hand-off from the clean clone
+-----------------------------
+
+The clone of ``rebuild-b``, brought to commit ``f446f68``, then ran ``make handoff`` and ``make handoff OUTLINE=narrow`` as the README gives them. Neither redid a stage, since no input of a stage had changed since ``bbd1f0a``. They wrote 22 files and a manifest into each of ``build/handoff/base`` and ``build/handoff/narrow`` in 40 and 30 seconds, and the partition's files in both manifests carry the SHA-256 of the files in the project's own build (``0bd8a3a8...`` for its DEF). The constraint files source nothing. ``make signoff`` itself was not run in the clone.

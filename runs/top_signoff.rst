@@ -95,3 +95,52 @@ The partition's GDS is the one that ``pg-signoff-4`` judged (the same SHA-256, `
 Figures of the run: setup +83.3 ps (SS), hold +4.6 ps (shift at SS; +5.8 ps at FF), clock latency 537 ps, skew 26 ps, port registers within 15 ps of the mean (limit 47.6 ps), clock slew 33 ps at TT (limit 60), 20.35 mW for the top's own cells at TT on the sustained workload, coverage 99.76% of lines and 97.48% of branches, and the same three mutant survivors as before. The static drop is worst at crossbar beat port buffers in the band's top rows: VDD 1.34% at (494.1, 297.27) um and VSS 1.80% at (658.7, 297.54) um, against the top's 2.4%; with the partition's own 0.43% and 0.40% the own check sums 1.77% and 2.20% against 3%. Since the partition's run had not yet written its power when the top's power was judged, the ir group was run again alone once it had (``--only ir``, folder ``xbs_top-base-ir``, 39 minutes): VDD 1.35% and VSS 1.81%, within 0.01 point of the whole run's figures, which therefore stand.
 
 ``top-signoff-narrow-2``, the same command with ``-D variant=narrow`` on the narrow top routed at ``35abb3b`` (744 x 299 um, 58,566 cells), was started once memory allowed; a first start beside the other two runs was stopped by the kernel for lack of memory after 20 minutes (its Python process held 14 GB). It was stopped after 89 minutes so that the base run could finish its drc. Every group that had reported passed: lock, size, structure, design, equiv, crossings, rtl, placement, bench, power, coverage, grid, macros, lvs, parasitics, electrical, slack, corners, gatesim and ir (VDD 1.38%, VSS 1.77%). Its port audit had reached 5,185 of the 9,630 ports in ``func`` and 4,486 in ``shift`` before the exceptions; clocks, constrained, sdc, exceptions, routing, drc (109 of 474 windows), mutants and levels were not judged. Setup +58.5 ps and hold +1.2 ps at FF are read from its timing reports (``timing/func/SS/setup.rpt``, ``timing/*/FF/hold.rpt``); the run wrote no figures.
+
+Balanced layouts
+----------------
+
+The layouts of commit ``bbd1f0a`` carry the clock balance of :doc:`clock_balance`. ``top-signoff-base-3`` and ``top-signoff-narrow-3`` started on them at 03:01, side by side with ``-j 4`` each, right after ``pg-signoff-5`` had ended, while a second build for :doc:`repeatable_builds` and a bench build went on beside them. The kernel stopped the base run for lack of memory after 13 minutes, and the narrow run was stopped after 52 minutes, when 21 groups had passed, so that both could start again on one commit. The narrow run's hold report gave +1.1 ps at FF, which the later run repeated.
+
+``top-signoff-base-4`` (``signoff run signoff/xbs_top.toml -j 4 --record`` at commit ``a7ab09f``) and ``top-signoff-narrow-4`` (``-D variant=narrow``, commit ``7399a54``, two minutes later) then ran side by side with nothing else beside them, in 2 hours 21 minutes each. Their Python processes held up to 11 GB, and at least 11 GB of the 47 GB stayed free. The port audit took about 80 minutes in each, drc (474 and 450 windows on one core each) about 2 hours. Both ended in SIGNOFF FAIL on one item:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 66 s
+         fail bench/inside: 3 places where the bench reaches inside the design: tb/xbs_tb.sv:77 bind fakeram7_128x64,
+         tb/xbs_tb.sv:78 bind fakeregfile_64x64, tb/xbs_tb.sv:79 bind fakeregfile_64x64
+   SIGNOFF FAIL xbs_top-base (not signed off): 28 passed; failed: design; not applicable: frozen, antenna, rebuilt, faults, record
+
+The SRAM power check's clock counters had gone into the bench at commit ``f695c19`` as ``bind`` statements into the SRAM models, and the design group holds the bench to the design's ports. They now stand in ``checks/sram_clocks.sv``, which only the SRAM power check compiles into a bench build of its own, and the bench is again that of commit ``0bba579``. The groups that read the bench were run again on it (``--only design,bench,coverage,gatesim``, folders ``xbs_top-base-bench`` and ``xbs_top-narrow-bench``, about 10 minutes), and all four passed in both outlines (design 14 of 14 items). Power and mutants, which also run the bench, were not run again; the bench they ran differed from the fixed one only in the counters and in two waits for a falling clock edge around the measured window. Every other group passed in both runs, levels included, since the partition's run had ended before they began:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrow
+   * - setup, worst over modes and corners
+     - +47.1 ps
+     - +47.8 ps
+   * - hold, worst
+     - +6.7 ps (FF)
+     - +1.1 ps (FF)
+   * - clock latency, skew, port registers off the mean
+     - 548 ps, 26 ps, 13 ps
+     - 585 ps, 31 ps, 18 ps
+   * - power at TT, sustained workload, partitions included
+     - 470.0 mW
+     - 469.3 mW
+   * - static drop at the bumps, VDD and VSS (top's share 2.4%)
+     - 1.82%, 2.26%
+     - 1.83%, 2.26%
+   * - coverage, lines and branches
+     - 99.76%, 97.48%
+     - 99.76%, 97.48%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - drc
+     - 0, 219,294 stock markers not judged
+     - 0, 214,090 stock markers not judged
+
+The synthesized netlists that both revisions start from are ``build/xbs_top/synth.v`` (SHA-256 ``d015c7a98f6bbf0f579caced76f04a86d0522fbba43cd26c34ca02d7f22683eb``) and ``build/xbs_port_group/synth.v`` (``8b10268b39026aee509e13c7f0da4dc60c37a8c69f3f6db4ee9252a8b9d56cb5``), the same in both runs' inputs. The equiv group of each run proved its final netlist equal to that synthesized netlist (5,162 of 5,162 outputs, 5,809 registers' next states, and every register's clock, reset and macro input, with ``scan_en`` = 0 and the scan outputs left out), and the rtl group the synthesized netlist equal to the RTL. The surviving mutants are 23 (a class-3 pick mask term in ``xbs_voq``) and 104 (the port's active term in its dequeue enable). The AXI turn mutant 109 is now caught by ``test=registers``.
