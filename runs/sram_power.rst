@@ -52,7 +52,7 @@ Both floors lie above their budgets. The budgets would allow at most 2.65 clocke
 Measured clocks
 ---------------
 
-An addition to the testbench binds a counter to each clock pin of the macro models and counts its rising edges over the 512 measured slots of the sustained workload (``test=workload``, 2,048 cycles). The counts start and stop on a falling clock edge, so the window holds whole cycles. The run ``sram-clocks-1`` was made on the repository at commit ``99f6754`` (the RTL of the freeze) with that addition, and printed:
+A counter bound to each clock pin of the macro models (now ``checks/sram_clocks.sv``, which only the SRAM power check compiles into a bench build of its own, since sign-off's design group fails a bench that binds into the design) counts its rising edges over the 512 measured slots of the sustained workload (``test=workload``, 2,048 cycles). The counts start and stop on a falling clock edge, so the window holds whole cycles. The run ``sram-clocks-1`` was made on the repository at commit ``99f6754`` (the RTL of the freeze) with that addition, and printed:
 
 .. code-block:: text
 
@@ -134,3 +134,5 @@ Not done
 --------
 
 The testbench addition was compiled with a synthesized partition netlist in place of the partition's RTL. That run, in a set-up made for this test only, stopped in the bench's own check at slot 12 (output 0 took no cell) before the measured slots, and was not traced. The same set-up without the addition was not finished.
+
+With the counters in ``checks/sram_clocks.sv`` (commit ``f446f68``), ``make check-sram-power`` gave the same counts: every 128x64 clocked in 2,048 of 2,048 cycles and every ``rclk`` and ``wclk`` in 1,024, against the partition's run ``pg-signoff-5``.
