@@ -307,6 +307,7 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 
      - 
      - :doc:`top_signoff`
+
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
 ``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``pg-signoff-5`` (equal to those of ``pg-signoff-4``), ``top-signoff-base-4`` and ``top-signoff-narrow-4``.
