@@ -307,6 +307,16 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 
      - 
      - :doc:`top_signoff`
+   * - ``sram-clocks-1``
+     - SRAM clocks counted over the sustained workload, against the floor of the placeholder Liberty
+     - bench run ``test=workload`` with the counters of ``checks/sram_clocks.sv``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`sram_power`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
