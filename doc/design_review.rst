@@ -26,11 +26,11 @@ The implementation plan was reviewed once before any design work, from the speci
    * - SRAM power on the kit's placeholder Liberty exceeded the budgets. It charges 1.345 pJ per clock edge whatever the access, so a 128x64 clocked in each cycle draws about 2.97 mW against 2.0 mW, and a 64x64 with a read-modify-write in each cycle about 5.79 mW against 2.5 mW (2.96 mW with the two that a collision-free slot needs).
      - high
      - SRAM clock pins are gated and clocked only in cycles that use them. The copy of each sent cell stays, because the specification keeps unacknowledged cells in the SRAMs. Figures are reported per macro as estimates, and a macro above budget stays listed with its figure and this cause.
-     - Sign-off ``power`` with the activity of ``test=workload``, per SRAM instance.
+     - Sign-off ``power`` with the activity of ``test=workload``, per SRAM instance, and ``check-sram-power``, which holds each SRAM's clocked cycles on the workload to the functional floor.
    * - The top could not meet a share of 2.0% of the static drop. SRAM power alone reaches 1.6 to 2.2 W/mm2 over a partition, and with point-fed bumps 50 um apart the top's drop was 2.7% at 1.6 W/mm2.
      - high
      - The 3% is shared as 2.4% for the top and 0.6% for a partition. Each bump is modelled as a 16 um pad feeding the straps under it, and the strap widths are sized from the measured power.
-     - Sign-off ``ir`` at each level against its share.
+     - Sign-off ``ir`` at each level against its share, the top fed at the bump points that ``make bumps`` writes (``top-signoff-base-4``, ``top-signoff-narrow-4``), and ``check-ir`` on the sum.
    * - The partition area used the SRAMs' Liberty area (3,668 um2) instead of their footprint (3,826 um2) and left nothing for scan, clock tree and repair, so 80 x 196 um started at 61% and could reach 71%. The narrow outline was also 0.05 um wider than 95% of the base width.
      - medium
      - Partition 85 x 210 um, base outline 784 x 261 um, narrow outline 744 x 261 um inside 95% of the base width. The partition is re-derived from the first synthesis.
