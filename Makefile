@@ -256,7 +256,7 @@ ci-flow: ci-layouts
 	$(MAKE) -j 3 ci-early-pg ci-early-base ci-early-narrow
 	$(MAKE) equiv-pg EQUIV_PG_SOURCE=$(PG_DIR)/final.odb
 	$(MAKE) equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/final.odb
-	$(MAKE) equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/narrow/final.odb
+	$(MAKE) OUTLINE=narrow equiv-top EQUIV_TOP_SOURCE=$(TOP_DIR)/narrow/final.odb
 
 # early sign-off of each level and outline, side by side; the equivalence
 # checks run one after the other, since each make checks the stamps that
