@@ -160,11 +160,13 @@ proc mean {values} {
 
 # band register mean against each partition's register mean, the latter
 # from its pin's arrival, the view's longest insertion at the pin's slew
-# and the registers' mean below it; returns lines of figures and the worst
-# offset
+# and the registers' mean below it; the band's mean counts with the bias
+# that sign-off's parasitics add (balance_signoff_bias). Returns lines of
+# figures, the worst offset and the partitions' lead on the band
 proc hierarchy_offsets {scene label view clock} {
   lassign [partition_clock $view $clock] text below
-  set band [mean [dict values [band_arrivals $scene]]]
+  set bias [scene_bias $scene]
+  set band [expr {[mean [dict values [band_arrivals $scene]]] + $bias}]
   set lines {}
   set worst 0.0
   set means {}
@@ -181,9 +183,19 @@ proc hierarchy_offsets {scene label view clock} {
       set worst $offset
     }
   }
-  set lines [linsert $lines 0 [format "%s band_register_mean_ps %.1f partition_register_mean_ps %.1f offset_ps %.1f worst_offset_ps %.1f" \
-    $label $band [mean $means] [expr {$band - [mean $means]}] $worst]]
+  set lines [linsert $lines 0 [format "%s band_register_mean_ps %.1f signoff_bias_ps %.1f partition_register_mean_ps %.1f offset_ps %.1f worst_offset_ps %.1f" \
+    $label [expr {$band - $bias}] $bias [mean $means] [expr {$band - [mean $means]}] $worst]]
   list [join $lines \n] $worst [expr {[mean $means] - $band}]
+}
+
+# the difference that sign-off's parasitics add to the band's offset
+# against the partitions, at the scene's corner
+proc scene_bias {scene} {
+  set corner [expr {[string match *FF $scene] ? "FF" : "SS"}]
+  if {![dict exists $::balance_signoff_bias $corner]} {
+    error "no balance_signoff_bias for corner $corner"
+  }
+  dict get $::balance_signoff_bias $corner
 }
 
 # every scene's offsets to reports/NAME.balance; the slow views serve the
@@ -275,32 +287,15 @@ proc scene_views {} {
   return $views
 }
 
-# each partition whose registers come earlier than the latest partition's
-# by more than the tolerance in its worst scene: the buffer that drives its pin
-# alone is resized, or a buffer goes before the pin
-proc balance_partitions {masters tolerance} {
+# every partition pin gets a buffer of its own beside it, unless a buffer
+# already drives it alone, and each of these drivers is sized so that the
+# partition's registers come nearest the latest partition's at its
+# strongest driver, in the worst scene
+proc balance_partitions {masters first tolerance} {
   set views [scene_views]
-  set means {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set drivers {}
   foreach inst [partition_instances] {
-    dict set means [$inst getName] [partition_means $inst $views]
-  }
-  set targets {}
-  foreach scene [dict keys $views] {
-    set latest {}
-    dict for {name values} $means {
-      lappend latest [dict get $values $scene]
-    }
-    dict set targets $scene [tcl::mathfunc::max {*}$latest]
-  }
-  set added 0
-  foreach inst [partition_instances] {
-    set errors {}
-    dict for {scene target} $targets {
-      dict set errors $scene [expr {$target - [dict get $means [$inst getName] $scene]}]
-    }
-    if {[worst_error $errors] <= $tolerance} {
-      continue
-    }
     set iterm [$inst findITerm clk]
     set driver ""
     foreach other [[$iterm getNet] getITerms] {
@@ -308,58 +303,121 @@ proc balance_partitions {masters tolerance} {
         set driver [$other getInst]
       }
     }
-    set alone [expr {$driver ne "" && [llength [[$iterm getNet] getITerms]] == 2 && [regexp {^BUF} [[$driver getMaster] getName]]}]
-    if {$alone} {
-      set cell [$driver getName]
-      set original [[$driver getMaster] getName]
-    } else {
-      set box [$iterm getBBox]
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set cell [insert_buffer -buffer_cell [lindex $masters 0] -load_pins [get_pins [$inst getName]/clk] \
-        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-        -buffer_name partition_balance -net_name partition_balance]
-      set original ""
+    if {$driver ne "" && [llength [[$iterm getNet] getITerms]] == 2 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      dict set drivers [$inst getName] [$driver getName]
+      continue
     }
-    set best $original
-    set best_worst [worst_error $errors]
+    set box [$iterm getBBox]
+    set cell [insert_buffer -buffer_cell $first -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name partition_balance -net_name partition_balance]
+    foreach other [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set cell [[$other getInst] getName]
+      }
+    }
+    dict set drivers [$inst getName] $cell
+  }
+  estimate_parasitics -placement
+
+  # each driver's register means by master
+  set trials {}
+  set originals {}
+  foreach inst [partition_instances] {
+    set cell [dict get $drivers [$inst getName]]
+    set original [get_property [get_cells $cell] ref_name]
+    dict set originals [$inst getName] $original
     foreach master $masters {
       replace_cell $cell $master
       estimate_parasitics -placement
-      set now [partition_means $inst $views]
-      set trial {}
+      dict set trials [$inst getName] $master [partition_means $inst $views]
+    }
+    replace_cell $cell $original
+  }
+  estimate_parasitics -placement
+
+  # the target is the latest of the partitions' earliest means
+  set targets {}
+  foreach scene [dict keys $views] {
+    set earliest {}
+    dict for {name by_master} $trials {
+      lappend earliest [tcl::mathfunc::min {*}[lmap means [dict values $by_master] {dict get $means $scene}]]
+    }
+    dict set targets $scene [tcl::mathfunc::max {*}$earliest]
+  }
+  foreach inst [partition_instances] {
+    set best ""
+    dict for {master means} [dict get $trials [$inst getName]] {
+      set errors {}
       dict for {scene target} $targets {
-        dict set trial $scene [expr {$target - [dict get $now $scene]}]
+        dict set errors $scene [expr {$target - [dict get $means $scene]}]
       }
-      if {abs([worst_error $trial]) < abs($best_worst)} {
+      if {$best eq "" || abs([worst_error $errors]) < abs($best_worst)} {
         set best $master
-        set best_worst [worst_error $trial]
+        set best_worst [worst_error $errors]
+      }
+    }
+    replace_cell [dict get $drivers [$inst getName]] $best
+    estimate_parasitics -placement
+    if {abs($best_worst) <= $tolerance} {
+      continue
+    }
+
+    # a weak driver's slew makes a delay that scales less with the corner
+    # than a buffer's: a second buffer at the pin, with the driver as it was
+    set cell [dict get $drivers [$inst getName]]
+    set sized $best
+    replace_cell $cell [dict get $originals [$inst getName]]
+    set box [[$inst findITerm clk] getBBox]
+    set buffer [insert_buffer -buffer_cell $first -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name partition_balance -net_name partition_balance]
+    set best ""
+    foreach master $masters {
+      replace_cell $buffer $master
+      estimate_parasitics -placement
+      set now [partition_means $inst $views]
+      set errors {}
+      dict for {scene target} $targets {
+        dict set errors $scene [expr {$target - [dict get $now $scene]}]
+      }
+      if {abs([worst_error $errors]) < abs($best_worst)} {
+        set best $master
+        set best_worst [worst_error $errors]
       }
     }
     if {$best eq ""} {
-      remove_buffers $cell
-      estimate_parasitics -placement
-      puts [format "partition %s: short by %s ps, no buffer helps" [$inst getName] [format_errors $errors]]
-      continue
+      remove_buffers $buffer
+      replace_cell $cell $sized
+    } else {
+      replace_cell $buffer $best
+      foreach other [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set drivers [$inst getName] [[$other getInst] getName]
+        }
+      }
     }
-    replace_cell $cell $best
     estimate_parasitics -placement
-    incr added
+  }
+  foreach inst [partition_instances] {
     set now [partition_means $inst $views]
     set errors {}
     dict for {scene target} $targets {
       dict set errors $scene [expr {$target - [dict get $now $scene]}]
     }
-    puts [format "partition %s: %s %s, short by %s ps" [$inst getName] \
-      [expr {$alone ? "pin driver $original made" : "buffer before the pin"}] $best [format_errors $errors]]
+    set cell [dict get $drivers [$inst getName]]
+    puts [format "partition %s: driver %s %s, short by %s ps" [$inst getName] $cell \
+      [get_property [get_cells $cell] ref_name] [format_errors $errors]]
   }
-  return $added
 }
 
 # delay before each branch of the band's tree whose registers come earlier
-# than the partitions' by more than the tolerance in its worst scene: a smaller
-# cell at the branch's root, then if need be one or two buffers before it,
-# each of the master that brings the branch's mean nearest the partitions'
-# in the worst scene
+# than the partitions' by more than the tolerance in its worst scene: up to
+# three buffers before the branch, each of the master that brings the
+# branch's mean nearest the partitions' in the worst scene, then the
+# branch's root resized where that leaves a smaller error. Weakening the
+# root first, as an earlier version did, slowed the branch by its load's
+# slew, which scales less with the corner than a buffer's delay does.
 proc balance_band {masters tolerance} {
   set targets {}
   set views [dict create SS [list $::env(PARTITION_VIEW) $::env(PARTITION_CLOCK)] \
@@ -387,60 +445,9 @@ proc balance_band {masters tolerance} {
     set load [iterm_name $branch]
     set location [[$branch getInst] getLocation]
     set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-
-    # a smaller cell at the root and a buffer before it are each tried, and
-    # the one that leaves the smaller worst error kept
-    set root [[$branch getInst] getName]
-    set original [[[$branch getInst] getMaster] getName]
     set errors [branch_errors $targets $pins]
-    if {[worst_error $errors] > $tolerance} {
-      set resized $original
-      set resized_worst [worst_error $errors]
-      if {[regexp {^BUF} $original]} {
-        foreach master $masters {
-          replace_cell $root $master
-          estimate_parasitics -placement
-          set worst [worst_error [branch_errors $targets $pins]]
-          if {abs($worst) < abs($resized_worst)} {
-            set resized $master
-            set resized_worst $worst
-          }
-        }
-        replace_cell $root $original
-        estimate_parasitics -placement
-      }
-      set buffer [insert_buffer -buffer_cell [lindex $masters 0] -load_pins [get_pins $load] \
-        -location $location -buffer_name band_balance -net_name band_balance]
-      set inserted ""
-      set inserted_worst [worst_error $errors]
-      foreach master $masters {
-        replace_cell $buffer $master
-        estimate_parasitics -placement
-        set worst [worst_error [branch_errors $targets $pins]]
-        if {abs($worst) < abs($inserted_worst)} {
-          set inserted $master
-          set inserted_worst $worst
-        }
-      }
-      if {$inserted ne "" && abs($inserted_worst) < abs($resized_worst)} {
-        replace_cell $buffer $inserted
-        incr added
-        set load [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]
-        set change "$inserted before it"
-      } else {
-        remove_buffers $buffer
-        replace_cell $root $resized
-        set change "root $original made $resized"
-      }
-      estimate_parasitics -placement
-      set errors [branch_errors $targets $pins]
-      puts [format "branch %s: %d registers, %s, short by %s ps" $load [llength $pins] $change [format_errors $errors]]
-    }
 
-    for {set stage 0} {$stage < 2} {incr stage} {
-      if {[worst_error $errors] <= $tolerance} {
-        break
-      }
+    for {set stage 0} {$stage < 3 && [worst_error $errors] > $tolerance} {incr stage} {
       set buffer [insert_buffer -buffer_cell [lindex $masters 0] -load_pins [get_pins $load] \
         -location $location -buffer_name band_balance -net_name band_balance]
       set best ""
@@ -467,6 +474,27 @@ proc balance_band {masters tolerance} {
       puts [format "branch %s: %d registers, %s before it, short by %s ps" \
         $load [llength $pins] $best [format_errors $errors]]
       set load [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]
+    }
+
+    set root [[$branch getInst] getName]
+    set original [[[$branch getInst] getMaster] getName]
+    if {abs([worst_error $errors]) > $tolerance && [regexp {^BUF} $original]} {
+      set resized $original
+      set resized_worst [worst_error $errors]
+      foreach master $masters {
+        replace_cell $root $master
+        estimate_parasitics -placement
+        set worst [worst_error [branch_errors $targets $pins]]
+        if {abs($worst) < abs($resized_worst)} {
+          set resized $master
+          set resized_worst $worst
+        }
+      }
+      replace_cell $root $resized
+      estimate_parasitics -placement
+      set errors [branch_errors $targets $pins]
+      puts [format "branch %s: %d registers, root %s made %s, short by %s ps" \
+        [iterm_name $branch] [llength $pins] $original $resized [format_errors $errors]]
     }
   }
   if {$count != [dict size $arrivals]} {

@@ -6,10 +6,46 @@ load_scenes 6_clock_tree
 use_extraction_rules $platform/rcx_patterns.rules
 estimate_parasitics -placement
 
-# the partitions' pins evened out to the latest, then the band's branches
-# delayed to the partitions' register mean, at the slow and the fast corner,
-# before any repair counts on the tree
-balance_partitions $balance_masters $balance_tolerance
+# the tree's buffers and inverters in the threshold of balance_tree_vt,
+# from the clock port down through its clock gates
+set swapped 0
+set seen {}
+set queue {}
+foreach iterm [[[ord::get_db_block] findNet clk] getITerms] {
+  lappend queue [$iterm getInst]
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  if {[dict exists $seen [$inst getName]]} {
+    continue
+  }
+  dict set seen [$inst getName] 1
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|ICG)} $master]} {
+    continue
+  }
+  if {[regexp {^((BUF|INV).*_ASAP7_75t_)[A-Z]+$} $master -> stem] && $master ne "$stem$balance_tree_vt"
+      && [get_lib_cells -quiet */$stem$balance_tree_vt] ne ""} {
+    replace_cell [$inst getName] $stem$balance_tree_vt
+    incr swapped
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[is_input $load]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+}
+puts "clock tree cells made $balance_tree_vt: $swapped"
+estimate_parasitics -placement
+
+# the partitions evened out by their pins' drivers, then the band's
+# branches delayed to the partitions' register mean, at the slow and the
+# fast corner, before any repair counts on the tree
+balance_partitions $balance_masters $balance_pin_master $balance_tolerance
 balance_band $balance_masters $balance_tolerance
 report_balance 6_clock_tree_balanced
 

@@ -89,9 +89,9 @@ set clock_max_skew 30
 
 # the band's register mean against each partition's, whose registers lie
 # the mean_below_latest of its view's .clock file below the view's insertion
-# delay. The tree's branches into the band are resized or get a buffer
-# until each is within the tolerance, which leaves the spread between the
-# partitions' pins.
+# delay. Each partition pin gets a driver of its own, sized to even the
+# partitions out, and the tree's branches into the band get buffers until
+# each is within the tolerance.
 set balance_masters {}
 foreach vt {L SL} {
   foreach size {2 3 4 4f 5 6f 8 10 12f} {
@@ -99,7 +99,24 @@ foreach vt {L SL} {
   }
 }
 set balance_tolerance 2.0
+set balance_pin_master BUFx4_ASAP7_75t_SL
 set partition_window 10
+
+# the flat check on sign-off's netlists and parasitics put the band's
+# register mean later against the partitions' than the flow's reports did,
+# by 12.0 ps at SS and 8.7 ps at FF in both outlines (runs top-signoff-base-4
+# and top-signoff-narrow-4, layouts of commit bbd1f0a). The balance aims the
+# band this much ahead of the partitions in the flow's own figures, and the
+# flow's balance reports add it back, so that they give the offset that
+# sign-off is expected to see.
+set balance_signoff_bias {SS 12.0 FF 8.7}
+
+# below their pins the partitions' registers come 0.62 times as late at FF
+# as at SS, and so do the band's behind SLVT clock cells, but behind LVT
+# ones only 0.57 times, which left the narrow outline's band 15 ps early at
+# FF once balanced at SS. The top's clock buffers and inverters are made
+# SLVT after the tree.
+set balance_tree_vt SL
 
 # repair after the tree, at global route and after detailed routing, in
 # ps. Hold repair pads only the ends under the margin, since by default it
