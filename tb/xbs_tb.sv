@@ -185,6 +185,8 @@ module xbs_tb;
   int mix_output = 0;
   int mix_percent = 0;
   int offer_percent = 100;
+  int rotate_step = 1;
+  int rotate_repeat = 1;
   int backlog_cap = 8;
   int outstanding_cap = 0;
   int latency_min = 6;
@@ -207,6 +209,13 @@ module xbs_tb;
   longint first_enq_cycle [PORTS];
   logic [PORTS-1:0] start_ready = '0;
   logic [PORTS-1:0] start_offer = '0;
+
+  // pick order seen from the ingress side: the class pointers, how long each VOQ has held a cell,
+  // and which outputs have waited below a pointer while the pick went at or after it
+  int class_pointer [PORTS][CLASSES];
+  longint voq_since [PORTS][VOQS];
+  bit pick_tracking = 0;
+  logic [PORTS-1:0] waited_below [PORTS][CLASSES];
 
   // sequence traffic: entry cells to consecutive outputs from port_output, then pick cells
   int sequence_length = 0;
@@ -316,7 +325,7 @@ module xbs_tb;
         if (enqueued[port] > 0 && dequeued[port] == 0) begin
           return -1;
         end
-        out = (port + enqueued[port]) % PORTS;
+        out = (port + rotate_step * (enqueued[port] / rotate_repeat)) % PORTS;
       end
       TRAFFIC_UNIFORM: begin
         do begin
@@ -356,6 +365,11 @@ module xbs_tb;
       /*verilator unroll_disable*/
       for (int v = 0; v < VOQS; v++) begin
         voq_cells[p][v].delete();
+        voq_since[p][v] = -1;
+      end
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CLASSES; c++) begin
+        class_pointer[p][c] = 0;
       end
       answer_serial[p].delete();
       answer_voq[p].delete();
@@ -364,6 +378,37 @@ module xbs_tb;
       enqueued[p] = 0;
       dequeued[p] = 0;
       first_enq_cycle[p] = -1;
+    end
+  endfunction
+
+  // a pick at or after the class pointer, while an output there has surely been seen by the pick
+  // (8 cycles), records each surely seen output below the pointer as one that the round robin passed
+  function automatic void note_pick(input int port, input int voq, input longint last);
+    int cls;
+    int pointer;
+    bit upper_visible;
+    cls = voq % CLASSES;
+    pointer = class_pointer[port][cls];
+    if (voq / CLASSES < pointer) begin
+      return;
+    end
+    upper_visible = 0;
+    /*verilator unroll_disable*/
+    for (int o = pointer; o < PORTS; o++) begin
+      longint since;
+      since = voq_since[port][o * CLASSES + cls];
+      upper_visible |= since >= 0 && since <= last - 8;
+    end
+    if (!upper_visible) begin
+      return;
+    end
+    /*verilator unroll_disable*/
+    for (int o = 0; o < pointer; o++) begin
+      longint since;
+      since = voq_since[port][o * CLASSES + cls];
+      if (since >= 0 && since <= last - 8) begin
+        waited_below[port][cls][o] = 1'b1;
+      end
     end
   endfunction
 
@@ -381,6 +426,9 @@ module xbs_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (ing_enq_valid[p] && seen_enq_ready[p] === 1'b1) begin
         voq_cells[p][offer_voq[p]].push_back(next_serial[p]);
+        if (voq_since[p][offer_voq[p]] < 0) begin
+          voq_since[p][offer_voq[p]] = last;
+        end
         next_serial[p] = (next_serial[p] + 1) % (1 << SERIAL_BITS);
         if (first_enq_cycle[p] < 0) begin
           first_enq_cycle[p] = last;
@@ -393,10 +441,17 @@ module xbs_tb;
         int v;
         v = int'(seen_deq_voq[p]);
         dequeued[p]++;
+        if (pick_tracking) begin
+          note_pick(p, v, last);
+        end
+        class_pointer[p][v % CLASSES] = (v / CLASSES + 1) % PORTS;
         if (voq_cells[p][v].size() > 0) begin
           answer_serial[p].push_back(voq_cells[p][v].pop_front());
           answer_voq[p].push_back(v);
           answer_due[p].push_back(last + answer_latency());
+          if (voq_cells[p][v].size() == 0) begin
+            voq_since[p][v] = -1;
+          end
         end
       end
       if (ing_cell_valid[p] && seen_cell_ready[p] === 1'b1) begin
@@ -965,6 +1020,60 @@ module xbs_tb;
       end_acks = u_model.ack_total;
       $display("FIGURE cells_per_slot %0.2f", real'(end_acks - start_acks) / 512.0);
     end
+  endtask
+
+  // each port sends one class at a time, two cells to each output in falling order, so that cells
+  // wait below the class pointer while the round robin works through the outputs above it. A round
+  // starts once the VOQs are empty, or the new class would pass the backlog of a lower one.
+  task automatic pick_order(input int budget);
+    longint start;
+    rotate_step = PORTS - 1;
+    rotate_repeat = 2;
+    backlog_cap = 8;
+    pick_tracking = 1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CLASSES; c++) begin
+        waited_below[p][c] = '0;
+      end
+    end
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < CLASSES; round++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        port_mode[p] = TRAFFIC_ROTATE;
+        port_class[p] = (p + round) % CLASSES;
+        port_budget[p] = budget;
+      end
+      spend(4 * budget + 400);
+      start = cycle;
+      while (!bench_empty() && cycle - start < 200) @(posedge clk);
+    end
+    pick_tracking = 0;
+    rotate_step = 1;
+    rotate_repeat = 1;
+
+    // the pointer can stand above every output but the last
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CLASSES; c++) begin
+        string missing;
+        missing = "";
+        /*verilator unroll_disable*/
+        for (int o = 0; o < PORTS - 1; o++) begin
+          if (!waited_below[p][c][o]) begin
+            missing = {missing, $sformatf(" %0d", o)};
+          end
+        end
+        if (missing != "") begin
+          bench_fail($sformatf("pick order: port %0d class %0d never passed output(s)%s below its pointer", p, c, missing));
+        end
+      end
+    end
+    $display("cycle %0d: every port and class passed each output waiting below its pointer", cycle);
   endtask
 
   task automatic run_uniform();
@@ -1902,7 +2011,10 @@ module xbs_tb;
     start_up(test_name == "reset_order" || test_name == "overtake");
     case (test_name)
       "workload": run_workload(6, 720, 1);
-      "fast_ingress": run_workload(1, 200, 0);
+      "fast_ingress": begin
+        run_workload(1, 200, 0);
+        pick_order(68);
+      end
       "uniform": run_uniform();
       "hotspot": run_hotspot();
       "busy_output": run_busy_output();
