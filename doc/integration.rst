@@ -144,7 +144,7 @@ The top and a partition add up to 2.25% (VDD) and 2.66% (VSS) in the base revisi
 Clocks
 ------
 
-``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of commit ``bbd1f0a`` in each revision.
+``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of commit ``688d4c6`` in each revision.
 
 .. list-table::
    :header-rows: 1
@@ -156,28 +156,28 @@ Clocks
      - band's port registers off its mean, at most (ps)
    * - base
      - SS
-     - 519.5 / 531.5 / 541.6
-     - 531.2
-     - 7.8
+     - 503.7 / 519.1 / 535.8
+     - 533.6
+     - 13.1
    * - base
      - FF
-     - 336.2 / 347.3 / 359.3
-     - 349.9
-     - 12.0
+     - 331.0 / 345.9 / 356.5
+     - 352.9
+     - 9.3
    * - narrow
      - SS
-     - 548.7 / 567.2 / 577.9
-     - 564.1
-     - 11.3
+     - 514.4 / 524.6 / 540.8
+     - 538.5
+     - 15.7
    * - narrow
      - FF
-     - 346.7 / 358.0 / 368.3
-     - 368.6
-     - 10.3
+     - 339.4 / 352.7 / 367.8
+     - 364.2
+     - 15.1
 
-The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 35.7 ps longer at SS and 10.7 ps longer at FF than the base revision's.
+The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 5.5 ps longer at SS and 6.8 ps longer at FF than the base revision's.
 
-In the narrow revision the band's register mean lies 10.6 ps ahead of the partitions' at FF (17.5 ps for the worst partition copy) and 3.1 ps behind at SS (10.7 ps worst), against the flow's window of 10 ps. This is open, under the pending row ``flow-xbs_top-narrow-band_offset``. The base revision is within the window at both corners (+1.8 ps at SS and -8.1 ps at FF for the worst copy).
+The partitions' registers come about 14 ps (SS) and 7 to 12 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 4.8 ps (SS) and 0.1 ps (FF) ahead of the partitions' in the base revision and 4.4 ps and 4.7 ps ahead in the narrow one. Every partition copy is within 10 ps of the band except the narrow revision's east copies at FF, the latest 12.4 ps after the band (pending row ``flat-timing-clock-offset``).
 
 ``axi_aclk`` is a clock output on the west edge at y = 286.764 um on M4. The block divides ``clk`` by two with a clock gate that passes every second rising edge, and forwards the gate's output to the pin, so ``axi_aclk`` runs at 525 MHz (1.904 ns) and is synchronous to ``clk``. The AXI4-Lite master must be clocked by ``axi_aclk`` as received at the pin, never by a copy of ``clk``, because every ``axi_`` port is timed against that pin. The master's own clock tree from the pin to its registers comes out of its 950 ps. ``axi_aclk`` stops only while both resets are asserted. In scan shift ``scan_en`` opens the divider's gate and ``axi_aclk`` follows ``clk``.
 

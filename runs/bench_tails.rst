@@ -134,3 +134,20 @@ Not run
 -------
 
 Gate-level simulation of the two changed runs was not made, since the copy holds no netlists. That a core reset leaves the AXI turn as it was is read from the RTL and is not checked by any run. The new run exists at the top only, because the partition's list is full and is not changed here.
+
+Pick order
+----------
+
+Survivor 23 is the comparison ``j >= pointer_q[c]`` in ``xbs_voq`` held at 1 for one output ``j`` of class 3 at port 11, so that this output counts as lying at or after the round-robin pointer wherever the pointer stands. The report does not name the output. The reference model already holds every dequeue to the pick order of the Interface of rasalhague-xbs (section "The VOQ pick"), but no run left a cell waiting below a pointer for the pick's 8 cycles while the round robin still had outputs above it. In copies of the sources with the comparison held at 1 for one output, chosen by a plusarg, 17 of the 31 outputs that can change anything survived the top's twelve runs. Output 31 changes nothing, since a 5-bit pointer never exceeds it.
+
+``test=fast_ingress`` now ends in a phase (commit ``4a8f160``) in which each port sends one class at a time, two cells to each output in falling order, in four rounds that give every port each class. The bench keeps its own copy of each class pointer and records which outputs waited below it while a pick went at or after it. The phase fails unless every port and class had each of outputs 0 to 30 in that position, so that it covers every port, class and output and not only the one drawn. With it, all 31 outputs at port 11, class 3, were caught (outputs 0 to 3 by ``test=workload``, 4 to 30 by ``test=fast_ingress``), and so was one output drawn at random for each of the 32 ports:
+
+::
+
+   BENCH FAIL cycle 1143 port 11: dequeue of output 9 class 3 passes output 15 (pointer 15)
+
+The phase was seen to fail on a short input: cut to 40 cells a round, it reported ``pick order: port 0 class 0 never passed output(s) 0 1 2 3 4 5 6 7 8 28 29 30 below its pointer``. ``test=fast_ingress`` went from 961 to 2,073 cycles, and the top's twelve runs from 20.9 to 22.2 s.
+
+Survivor 104 holds the port's ``active`` term at 1 in its dequeue enable. ``active`` is low only while the port is in reset or clears its VOQ memory, and in those cycles the pick is never valid (the nonzero summary is reset and no VOQ update runs), while every register that the enable feeds is reset anyway. Copies with the change at the source line and at the one instance passed all thirteen runs, every output pin was equal to the unchanged design's in every cycle of ``test=core_reset`` and ``test=workload``, and the mutant's condition never arose in those runs. No bench check at the block's pins can see it, and none was added. It stays a survivor, since the mutant group's own prover did not decide it.
+
+These runs were made outside the repository in copies of the bench and RTL, with ``make bench``. The sign-off's mutant group on the changed bench is part of the release run.

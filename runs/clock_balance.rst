@@ -74,3 +74,99 @@ The flat timing check reads the netlists and SPEF files that the sign-off runs e
 The difference is 12 ps at SS and 8.7 ps at FF in both outlines, so it is a bias between the router's extraction and sign-off's on the band's tree, with the partitions' own trees taken from their views in the flow and from their extracted netlists in the flat check. Flat setup and hold pass in both outlines at both corners (base hold +5.1 ps func and +4.5 ps shift, narrow +0.7 ps in both modes), so the narrow outline's hold miss at ``scan_out[2..4]`` is gone, but the offset misses its window of 10 ps. The next step is to aim the balance at the partitions' mean less these measured differences, and to judge it with the flat check. The layouts of this commit were not rebuilt for it, since each top sign-off run takes over three hours.
 
 Not tried: repeaters on the trunk's long wires, which would make the partitions' side scale with the corner as the band's does, and moving the band's branches deeper into the trunk.
+
+Aimed at sign-off
+-----------------
+
+Three changes followed from the flat check and from the arrivals along the tree, which were read on the final narrow layout of commit ``bbd1f0a`` at SS and FF with the router's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the clock path, narrow outline
+     - SS (ps)
+     - FF (ps)
+     - FF / SS
+   * - trunk wire, 100 um between two tree buffers
+     - 18.8
+     - 19.0
+     - 1.01
+   * - LVT tree buffer (``BUFx24``) or inverter (``INVx13``)
+     - 16 to 42
+     - 9 to 25
+     - 0.53 to 0.60
+   * - band branch below its root, LVT cells (three branches)
+     - 315 to 320
+     - 178 to 192
+     - 0.56 to 0.60
+   * - partition pin to its registers' mean (view)
+     - 260
+     - 161
+     - 0.62
+   * - band branch below its root, base outline, mostly SLVT cells
+     - 295 to 299
+     - 183 to 187
+     - 0.61 to 0.63
+
+#. The balance aims the band's register mean at the partitions' mean less the bias that the flat check measured (``balance_signoff_bias``, 12.0 ps at SS and 8.7 ps at FF), and its reports add the bias back, so that ``reports/STAGE.balance`` and ``check-flow`` give the offset that sign-off is expected to see.
+#. The top's clock buffers and inverters are made SLVT after the tree (``balance_tree_vt``). Below their pins the partitions' registers come 0.62 times as late at FF as at SS, as the band's do behind SLVT cells, while behind LVT cells the band came only 0.57 times as late. That difference put the narrow outline's band 15 ps apart between the corners once balanced at SS. The swap touched 153 cells in the base outline and 422 in the narrow one.
+#. Every partition pin gets a buffer of its own beside it, unless a buffer already drives it alone, and each of these drivers is sized so that its partition comes nearest the latest partition at its strongest driver. Where a driver weakened that far still misses by more than the tolerance, a second buffer goes at the pin and the driver keeps its size. The band's branches then get up to three buffers before a root is resized. A weak root or driver slows its branch by the slew of its load, which scales less with the corner than a buffer's delay does, and the first version had weakened the largest narrow branch to ``BUFx2`` (8.4 ps late at SS, 5.0 ps early at FF).
+
+The flow's figures, band minus partitions with the sign-off bias added and the worst copy in brackets, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline, stage
+     - SS
+     - FF
+   * - base, balanced (bias only)
+     - +2.3 (+3.7)
+     - +3.2 (+7.1)
+   * - narrow, balanced (bias only)
+     - +4.5 (+9.9)
+     - -6.6 (-9.5)
+   * - base, balanced
+     - -2.2 (-5.3)
+     - +1.9 (+5.3)
+   * - narrow, balanced
+     - -2.3 (-3.4)
+     - -2.7 (-6.3)
+   * - base, final
+     - -2.6 (-6.1)
+     - +1.6 (+3.4)
+   * - narrow, final
+     - -1.9 (-4.5)
+     - -2.8 (-7.9)
+
+The layouts of commit ``688d4c6`` were extracted and timed by sign-off (``--only parasitics,slack,clocks``, folders ``xbs_top-base-bal`` and ``xbs_top-narrow-bal``, runs ``top-balance-base`` and ``top-balance-narrow``; the clocks group was stopped unfinished). Parasitics and slack passed in both outlines, with hold at +7.3 ps (base) and +4.9 ps (narrow) at FF in both modes, from the timing reports, against +6.7 ps and +1.1 ps before. The flat check on those netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - SS, before
+     - SS, now
+     - FF, before
+     - FF, now
+     - flat hold, now
+   * - base
+     - +12.0 (+14.3)
+     - -4.8 (-7.8)
+     - +6.1 (+14.7)
+     - -0.1 (-7.1)
+     - +6.3 ps
+   * - narrow
+     - +15.4 (+21.3)
+     - -4.4 (-9.1)
+     - -1.9 (-9.2)
+     - -4.7 (-12.4)
+     - +3.8 ps
+
+::
+
+   PASS clock offset func SS: band mean 538.8 ps over 5741 registers, partitions' mean 543.2 ps, band minus partitions -4.4 ps, worst copy -9.1 ps (window 10 ps)
+   FAIL clock offset func FF: band mean 365.4 ps over 5741 registers, partitions' mean 370.2 ps, band minus partitions -4.7 ps, worst copy -12.4 ps (window 10 ps)
+   FAIL hold func FF: worst slack 3.8 ps, total 0.0 ps, 0 failing endpoints (propagated clocks), but the clock offset is over its window
+
+The base outline is within the window at both corners, every copy included. In the narrow one the means are, but at FF the four east copies come 10 to 12 ps later than the band, against 2 ps or less for the west ones. The flow saw the same split at 5 to 6 ps. The east copies hang behind the trunk's longest nets (229 um into the east leaf buffers, 178 um in the west), and sign-off's extraction makes the band's offset to them larger by about 4 ps more than the bias allows for. The miss stays in the pending rows with its figure. Not tried: repeaters on the two longest trunk nets, which would shrink the wire that the extractions disagree on, and a bias per copy, which would follow one layout only.
