@@ -317,6 +317,26 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 
      - 
      - :doc:`sram_power`
+   * - ``top-balance-base``, ``top-balance-narrow``
+     - top in both outlines, balance aimed at sign-off's offsets, commit ``688d4c6``
+     - routed; sign-off groups parasitics and slack passed (clocks stopped unfinished); flat check within 10 ps except the narrow outline's east copies at FF (-12.4 ps)
+     - 
+     - 0
+     - +7.3 ps base, +4.9 ps narrow (sign-off reports)
+     - none
+     - 0
+     - 7,291 and 7,315
+     - :doc:`clock_balance`
+   * - ``bench-pick-order``
+     - bench with the pick-order phase, on copies of the sources with the pick-mask and dequeue mutants applied by hand
+     - the 31 single-output forms of mutant 23 that change the pick at the drawn port caught, and one at each of the 32 ports; mutant 104 changes no pin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_tails`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
