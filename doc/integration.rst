@@ -310,14 +310,14 @@ The runs below judge the layouts and the partition's views from which these file
      - run
      - result
    * - partition (both revisions)
-     - ``pg-signoff-5``
-     - SIGNOFF PASS, 28 groups, 27 minutes
+     - ``release-pg``
+     - SIGNOFF PASS, 28 groups, 22 minutes
    * - top, base
-     - ``top-signoff-base-4``
-     - given in the Status of the README
+     - ``release-top-base``
+     - SIGNOFF PASS, 29 groups, 1 hour 41 minutes
    * - top, narrow
-     - ``top-signoff-narrow-4``
-     - given in the Status of the README
+     - ``release-top-narrow``
+     - SIGNOFF PASS, 29 groups, 1 hour 46 minutes
 
 The DEFs and the GDS are copies of the files that these runs read, and the partition's abstract and timing views are those that the top's runs read. Each database is the one that its DEF was written from. The netlists, parasitics, constraints and the top's abstract are written by ``make handoff`` from the same final databases and were not themselves read by sign-off.
 

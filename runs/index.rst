@@ -337,7 +337,47 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 
      - 
      - :doc:`bench_tails`
+   * - ``release-1.0``
+     - ``make signoff`` in a clean checkout of ``d37e76b``, empty build folder
+     - every level rebuilt, then the three runs below and the own checks, 151 minutes; every own check passed but the narrow flat offset and SRAM power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_signoff`
+   * - ``release-pg``
+     - partition, 85 x 247.68 um, part of ``release-1.0``
+     - whole sign-off run, ``-j 12``, 22 minutes: SIGNOFF PASS
+     - +83.5 (sign-off)
+     - 0
+     - +5.3 ps
+     - none
+     - 0
+     - 
+     - :doc:`top_signoff`
+   * - ``release-top-base``
+     - top, 784 x 299 um, part of ``release-1.0``
+     - whole sign-off run, ``-j 4``, 1 h 41 min: SIGNOFF PASS, 29 groups
+     - +59.5 (sign-off)
+     - 0
+     - +7.3 ps
+     - none
+     - 0
+     - 7,291
+     - :doc:`top_signoff`
+   * - ``release-top-narrow``
+     - top, 744 x 299 um, part of ``release-1.0``
+     - whole sign-off run, ``-j 4``, 1 h 46 min: SIGNOFF PASS, 29 groups
+     - +78.1 (sign-off)
+     - 0
+     - +4.9 ps
+     - none
+     - 0
+     - 7,315
+     - :doc:`top_signoff`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
-``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``pg-signoff-5`` (equal to those of ``pg-signoff-4``), ``top-signoff-base-4`` and ``top-signoff-narrow-4``.
+``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-pg``, ``release-top-base`` and ``release-top-narrow``.

@@ -144,3 +144,54 @@ The SRAM power check's clock counters had gone into the bench at commit ``f695c1
      - 0, 214,090 stock markers not judged
 
 The synthesized netlists that both revisions start from are ``build/xbs_top/synth.v`` (SHA-256 ``d015c7a98f6bbf0f579caced76f04a86d0522fbba43cd26c34ca02d7f22683eb``) and ``build/xbs_port_group/synth.v`` (``8b10268b39026aee509e13c7f0da4dc60c37a8c69f3f6db4ee9252a8b9d56cb5``), the same in both runs' inputs. The equiv group of each run proved its final netlist equal to that synthesized netlist (5,162 of 5,162 outputs, 5,809 registers' next states, and every register's clock, reset and macro input, with ``scan_en`` = 0 and the scan outputs left out), and the rtl group the synthesized netlist equal to the RTL. The surviving mutants are 23 (a class-3 pick mask term in ``xbs_voq``) and 104 (the port's active term in its dequeue enable). The AXI turn mutant 109 is now caught by ``test=registers``.
+
+Release run
+-----------
+
+``release-1.0`` is ``make signoff`` in a clean clone of commit ``d37e76b`` with an empty build folder, with nothing else heavy running beside it. It rebuilt the partition, its views and both top revisions (the layouts equal those of ``top-balance-base`` and ``top-balance-narrow``), ran the partition's whole run (``release-pg``, ``-j 12``, 22 minutes), then both top runs side by side at ``-j 4`` once the partition's had ended, then the own checks. The whole command took 151 minutes. At least 9 GB of the 47 GB stayed free while both top runs were active.
+
+::
+
+   SIGNOFF PASS xbs_port_group-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS xbs_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   sign-off steps that failed:
+     make check-flat-timing OUTLINE=narrow
+     make check-sram-power
+   make signoff: 151 minutes
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrow
+   * - setup, SS
+     - +59.5 ps
+     - +78.1 ps
+   * - hold, FF
+     - +7.3 ps
+     - +4.9 ps
+   * - power on the sustained workload, TT
+     - 470.1 mW
+     - 469.8 mW
+   * - static drop, VDD and VSS
+     - 1.82% and 2.26%
+     - 1.83% and 2.26%
+   * - port registers off the clock mean, SS
+     - 14.3 ps (at most 47.6)
+     - 21.1 ps
+   * - mutants, all modules and control
+     - 30 of 30 (1 equivalent), 19 of 20 (2 equivalent)
+     - the same
+   * - coverage, lines and branches
+     - 99.76% and 97.48%
+     - the same
+   * - drc
+     - 0 beyond 222,536 stock markers, 474 windows
+     - 0 beyond 215,387, 450 windows
+   * - wall time
+     - 1 h 41 min (drc last)
+     - 1 h 46 min (drc last)
+
+The pick-mask mutant is now caught in both outlines, and the one survivor is the dequeue enable's ``active`` term, which changes no pin (``runs/bench_tails.rst``). The own checks passed on these layouts (floorplan, flow, pins, the four-state check, scan shift through every chain in both revisions, flat timing of the base revision, SLVT share, summed static drop), except the flat clock offset of the narrow revision at FF (worst copy -12.4 ps against 10 ps, see ``runs/clock_balance.rst``) and SRAM power, which rests on the placeholder Liberty. ``make handoff`` and ``make handoff OUTLINE=narrow`` then built both revisions' views in the same checkout, 22 files and a manifest each.
