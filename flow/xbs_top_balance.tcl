@@ -162,7 +162,8 @@ proc mean {values} {
 # from its pin's arrival, the view's longest insertion at the pin's slew
 # and the registers' mean below it; the band's mean counts with the bias
 # that sign-off's parasitics add (balance_signoff_bias). Returns lines of
-# figures, the worst offset and the partitions' lead on the band
+# figures, the worst offset, and the partitions' mean and the middle of
+# their range, each less the band's mean
 proc hierarchy_offsets {scene label view clock} {
   lassign [partition_clock $view $clock] text below
   set bias [scene_bias $scene]
@@ -185,7 +186,8 @@ proc hierarchy_offsets {scene label view clock} {
   }
   set lines [linsert $lines 0 [format "%s band_register_mean_ps %.1f signoff_bias_ps %.1f partition_register_mean_ps %.1f offset_ps %.1f worst_offset_ps %.1f" \
     $label [expr {$band - $bias}] $bias [mean $means] [expr {$band - [mean $means]}] $worst]]
-  list [join $lines \n] $worst [expr {[mean $means] - $band}]
+  set middle [expr {([tcl::mathfunc::min {*}$means] + [tcl::mathfunc::max {*}$means]) / 2.0}]
+  list [join $lines \n] $worst [expr {[mean $means] - $band}] [expr {$middle - $band}]
 }
 
 # the difference that sign-off's parasitics add to the band's offset
@@ -287,11 +289,46 @@ proc scene_views {} {
   return $views
 }
 
-# every partition pin gets a buffer of its own beside it, unless a buffer
-# already drives it alone, and each of these drivers is sized so that the
-# partition's registers come nearest the latest partition's at its
-# strongest driver, in the worst scene
-proc balance_partitions {masters first tolerance} {
+# a driver's location a distance from its partition pin along the row,
+# away from the driver of its input net, so that both its nets grow
+proc driver_location {cell pin_iterm distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [[ord::get_db_block] findInst $cell]
+  set box [$pin_iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set source_x $pin_x
+  foreach iterm [$inst getITerms] {
+    if {[is_input $iterm] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set source_x [lindex [$other getAvgXY] 1]
+        }
+      }
+    }
+  }
+  set sign [expr {$pin_x >= $source_x ? 1 : -1}]
+  set core [[ord::get_db_block] getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$pin_x + $sign * round($distance * $dbu)}]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+  list $x [lindex [$inst getLocation] 1]
+}
+
+proc move_driver {cell location} {
+  set inst [[ord::get_db_block] findInst $cell]
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$location
+}
+
+# every partition pin gets a buffer of its own beside it, unless an earlier
+# pass gave it one; the tree's own buffers stay where the tree builder put
+# them. Each driver then gets a master and a distance
+# from its pin: the master sets a cell delay, which scales with the corner
+# as the partitions' own trees do, and the distance a wire delay, which
+# does not. A path whose trunk has more wire than another's is so matched
+# by wire, and one with more cells by cells, and the partitions meet at
+# both corners together rather than at one of them.
+proc balance_partitions {masters first tolerance distances} {
   set views [scene_views]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set drivers {}
@@ -303,7 +340,7 @@ proc balance_partitions {masters first tolerance} {
         set driver [$other getInst]
       }
     }
-    if {$driver ne "" && [llength [[$iterm getNet] getITerms]] == 2 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    if {$driver ne "" && [llength [[$iterm getNet] getITerms]] == 2 && [string match partition_balance* [$driver getName]]} {
       dict set drivers [$inst getName] [$driver getName]
       continue
     }
@@ -320,101 +357,111 @@ proc balance_partitions {masters first tolerance} {
   }
   estimate_parasitics -placement
 
-  # each driver's register means by master
+  # each driver's register means by distance and master
   set trials {}
-  set originals {}
   foreach inst [partition_instances] {
     set cell [dict get $drivers [$inst getName]]
     set original [get_property [get_cells $cell] ref_name]
-    dict set originals [$inst getName] $original
-    foreach master $masters {
-      replace_cell $cell $master
-      estimate_parasitics -placement
-      dict set trials [$inst getName] $master [partition_means $inst $views]
+    set home [[[ord::get_db_block] findInst $cell] getLocation]
+    foreach distance $distances {
+      move_driver $cell [driver_location $cell [$inst findITerm clk] $distance]
+      foreach master $masters {
+        replace_cell $cell $master
+        estimate_parasitics -placement
+        dict set trials [$inst getName] [list $distance $master] [partition_means $inst $views]
+      }
     }
     replace_cell $cell $original
+    move_driver $cell $home
   }
   estimate_parasitics -placement
 
-  # the target is the latest of the partitions' earliest means
-  set targets {}
-  foreach scene [dict keys $views] {
-    set earliest {}
-    dict for {name by_master} $trials {
-      lappend earliest [tcl::mathfunc::min {*}[lmap means [dict values $by_master] {dict get $means $scene}]]
-    }
-    dict set targets $scene [tcl::mathfunc::max {*}$earliest]
+  # the targets: of the pairs of slow and fast means that the trials give,
+  # the earliest that the worst partition's best trial comes within half
+  # the tolerance of, or as near as any pair comes. A partition's trials cannot move
+  # its two corners apart at will, so the targets are chosen for all
+  # partitions together rather than as the latest mean of each corner.
+  set scenes [dict keys $views]
+  if {[llength $scenes] != 2} {
+    error "the partition balance needs one slow and one fast scene, not $scenes"
   }
+  set points {}
+  dict for {name by_trial} $trials {
+    set list {}
+    dict for {trial means} $by_trial {
+      lappend list [dict get $means [lindex $scenes 0]] [dict get $means [lindex $scenes 1]]
+    }
+    lappend points $list
+  }
+  set candidates {}
+  foreach list $points {
+    foreach {slow fast} $list {
+      set worst 0.0
+      foreach other $points {
+        set nearest 1e9
+        foreach {s f} $other {
+          set error [expr {max(abs($slow - $s), abs($fast - $f))}]
+          if {$error < $nearest} {
+            set nearest $error
+          }
+        }
+        if {$nearest > $worst} {
+          set worst $nearest
+        }
+      }
+      lappend candidates [list $worst $slow $fast]
+    }
+  }
+  set best_error [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 0}]]
+  set allowed [expr {max($best_error + 0.1, $tolerance / 2.0)}]
+  set best_sum ""
+  foreach candidate $candidates {
+    lassign $candidate worst slow fast
+    if {$worst <= $allowed && ($best_sum eq "" || $slow + $fast < $best_sum)} {
+      set best_sum [expr {$slow + $fast}]
+      set chosen $worst
+      set targets [dict create [lindex $scenes 0] $slow [lindex $scenes 1] $fast]
+    }
+  }
+  set best_error $chosen
+  puts [format "partition targets: %s, worst error %.1f ps" [format_errors $targets] $best_error]
+
+  # the trial with the smallest worst error; among those within the
+  # tolerance, the one nearest its pin
   foreach inst [partition_instances] {
     set best ""
-    dict for {master means} [dict get $trials [$inst getName]] {
+    dict for {trial means} [dict get $trials [$inst getName]] {
       set errors {}
       dict for {scene target} $targets {
         dict set errors $scene [expr {$target - [dict get $means $scene]}]
       }
-      if {$best eq "" || abs([worst_error $errors]) < abs($best_worst)} {
-        set best $master
-        set best_worst [worst_error $errors]
+      set worst [expr {abs([worst_error $errors])}]
+      set score [expr {$worst <= $tolerance ? [lindex $trial 0] : 1e6 + $worst}]
+      if {$best eq "" || $score < $best_score} {
+        set best $trial
+        set best_score $score
       }
     }
-    replace_cell [dict get $drivers [$inst getName]] $best
-    estimate_parasitics -placement
-    if {abs($best_worst) <= $tolerance} {
-      continue
-    }
-
-    # a weak driver's slew makes a delay that scales less with the corner
-    # than a buffer's: a second buffer at the pin, with the driver as it was
+    lassign $best distance master
     set cell [dict get $drivers [$inst getName]]
-    set sized $best
-    replace_cell $cell [dict get $originals [$inst getName]]
-    set box [[$inst findITerm clk] getBBox]
-    set buffer [insert_buffer -buffer_cell $first -load_pins [get_pins [$inst getName]/clk] \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-      -buffer_name partition_balance -net_name partition_balance]
-    set best ""
-    foreach master $masters {
-      replace_cell $buffer $master
-      estimate_parasitics -placement
-      set now [partition_means $inst $views]
-      set errors {}
-      dict for {scene target} $targets {
-        dict set errors $scene [expr {$target - [dict get $now $scene]}]
-      }
-      if {abs([worst_error $errors]) < abs($best_worst)} {
-        set best $master
-        set best_worst [worst_error $errors]
-      }
-    }
-    if {$best eq ""} {
-      remove_buffers $buffer
-      replace_cell $cell $sized
-    } else {
-      replace_cell $buffer $best
-      foreach other [[[$inst findITerm clk] getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          dict set drivers [$inst getName] [[$other getInst] getName]
-        }
-      }
-    }
+    move_driver $cell [driver_location $cell [$inst findITerm clk] $distance]
+    replace_cell $cell $master
     estimate_parasitics -placement
-  }
-  foreach inst [partition_instances] {
     set now [partition_means $inst $views]
     set errors {}
     dict for {scene target} $targets {
       dict set errors $scene [expr {$target - [dict get $now $scene]}]
     }
-    set cell [dict get $drivers [$inst getName]]
-    puts [format "partition %s: driver %s %s, short by %s ps" [$inst getName] $cell \
-      [get_property [get_cells $cell] ref_name] [format_errors $errors]]
+    puts [format "partition %s: driver %s %s at %.0f um from the pin, short by %s ps" [$inst getName] $cell \
+      $master $distance [format_errors $errors]]
   }
 }
 
 # delay before each branch of the band's tree whose registers come earlier
 # than the partitions' by more than the tolerance in its worst scene: up to
 # three buffers before the branch, each of the master that brings the
-# branch's mean nearest the partitions' in the worst scene, then the
+# branch's mean nearest the middle of the partitions' range (which the
+# window on the worst copy judges) in the worst scene, then the
 # branch's root resized where that leaves a smaller error. Weakening the
 # root first, as an earlier version did, slowed the branch by its load's
 # slew, which scales less with the corner than a buffer's delay does.
@@ -428,8 +475,8 @@ proc balance_band {masters tolerance} {
       continue
     }
     set corner [expr {[string match *FF $scene] ? "FF" : "SS"}]
-    lassign [hierarchy_offsets $scene $scene {*}[dict get $views $corner]] text worst lead
-    dict set targets $scene [expr {[mean [dict values [band_arrivals $scene]]] + $lead}]
+    lassign [hierarchy_offsets $scene $scene {*}[dict get $views $corner]] text worst lead middle
+    dict set targets $scene [expr {[mean [dict values [band_arrivals $scene]]] + $middle}]
   }
   set first [lindex [dict keys $targets] 0]
   set arrivals [band_arrivals $first]

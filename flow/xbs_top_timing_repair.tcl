@@ -43,10 +43,15 @@ puts "clock tree cells made $balance_tree_vt: $swapped"
 estimate_parasitics -placement
 
 # the partitions evened out by their pins' drivers, then the band's
-# branches delayed to the partitions' register mean, at the slow and the
+# branches delayed to the middle of the partitions' register means, at the slow and the
 # fast corner, before any repair counts on the tree
-balance_partitions $balance_masters $balance_pin_master $balance_tolerance
-balance_band $balance_masters $balance_tolerance
+# The band's buffers and resized roots change the load on the trunk that
+# the partitions hang from, so both steps run a second time.
+foreach pass {1 2} {
+  puts "balance pass $pass"
+  balance_partitions $balance_masters $balance_pin_master $balance_tolerance $balance_distances
+  balance_band $balance_masters $balance_tolerance
+}
 report_balance 6_clock_tree_balanced
 
 # a buffer at every port of the band's own logic; a port that has a lone

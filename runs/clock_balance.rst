@@ -170,3 +170,84 @@ The layouts of commit ``688d4c6`` were extracted and timed by sign-off (``--only
    FAIL hold func FF: worst slack 3.8 ps, total 0.0 ps, 0 failing endpoints (propagated clocks), but the clock offset is over its window
 
 The base outline is within the window at both corners, every copy included. In the narrow one the means are, but at FF the four east copies come 10 to 12 ps later than the band, against 2 ps or less for the west ones. The flow saw the same split at 5 to 6 ps. The east copies hang behind the trunk's longest nets (229 um into the east leaf buffers, 178 um in the west), and sign-off's extraction makes the band's offset to them larger by about 4 ps more than the bias allows for. The miss stays in the pending rows with its figure. Not tried: repeaters on the two longest trunk nets, which would shrink the wire that the extractions disagree on, and a bias per copy, which would follow one layout only.
+
+Like with like
+--------------
+
+The narrow outline's release layout (commit ``d37e76b``, run ``release-top-narrow``) was timed again at SS and FF with the sign-off parasitics, with the router's extraction and with the placement estimate that the balance step uses, and the clock arrivals were read at every pin from the clock port down to each partition pin. Three findings:
+
+#. The split between the copies is already in the flow's own figures. At the stage where the balance runs, the narrow outline's east copies came 4 to 8 ps later than the west ones at FF while the two sides met at SS. The east partitions hang behind more trunk wire (the east inverter pair alone spans 76 um more, and the net into the east leaf buffers runs 106 um out and 75 um back), and the west ones make up for it with weaker pin drivers. Wire delay is the same at both corners, while a cell's is 0.6 times as long at FF, so a driver chosen to meet at SS leaves the wire-heavy side late at FF. With one master per pin, the balance could only share that error between the corners.
+#. The partitions' own trees add the same to every copy: flat, the registers of each copy lie 151 ps after its pin at FF, whatever its pin's slew.
+#. Sign-off's parasitics put every clock pin of the top 10 to 14 ps later than the router's extraction at FF, and the east partition pins about 3.3 ps later again than the west ones. The difference sits on the long trunk nets (1.9 ps on the west net into the level-5 buffer and 3.6 ps on the east one).
+
+Changes, in ``flow/xbs_top_balance.tcl`` and the timing repair stage:
+
+#. Every partition pin gets a driver of its own, placed at a distance from its pin along the row (0, 15, 30, 45, 60 or 80 um, away from the net's source) as well as sized. The master sets a cell delay, which scales with the corner as the partitions' trees do, and the distance sets a wire delay, which does not, so a path with less trunk wire than another makes it up in wire and one with fewer cells in cells. The tree builder's own buffers are never moved.
+#. The slow and fast targets are chosen for all partitions together: of the pairs of means that the trials give, the earliest that every partition comes within half the tolerance of. The earlier form took the latest mean of each corner on its own, which no single driver could meet at both.
+#. The band's branches aim at the middle of the partitions' range rather than at their mean, since the window is judged on the worst copy.
+#. Both steps run twice, since the band's buffers and resized roots change the load on the trunk that the partitions hang from.
+
+The flow's figures, band minus each copy with the sign-off bias added, worst copy first and the range after it, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline, stage
+     - SS, before
+     - SS, now
+     - FF, before
+     - FF, now
+   * - base, balanced
+     - -5.3
+     - +1.3 (-1.1 to +1.3)
+     - +5.3
+     - +4.8 (+1.8 to +4.8)
+   * - base, final
+     - -6.1
+     - -3.9 (-3.9 to +1.3)
+     - +3.4
+     - +4.1 (+1.0 to +4.1)
+   * - narrow, balanced
+     - -3.4
+     - +2.9 (-1.7 to +2.9)
+     - -6.3
+     - -1.8 (-1.8 to 0.0)
+   * - narrow, final
+     - -4.5
+     - -8.0 (-8.0 to +1.2)
+     - -7.9
+     - -5.8 (-5.8 to -1.1)
+
+In the narrow outline the copy that ends latest is now a west one (``u_pg2``, whose driver stands 30 um from its pin), at SS, and the east copies stay within 3.3 ps at FF. The partition targets moved 13 to 18 ps later at SS, since the wire-heavy copies can only meet the others by adding cell delay too, and the band's branches got one or two buffers more. The tree's mean insertion delay at SS rose from 519 to 544 ps (base) and from 525 to 541 ps (narrow), and the top has 283 and 256 cells more. ``make check-flow`` passes in both outlines, setup at SS +65.3 ps (base) and +51.9 ps (narrow), hold +15.0 ps at FF in both.
+
+The layouts were extracted and timed by sign-off (``--only parasitics,slack``, folders ``xbs_top-base-lwl`` and ``xbs_top-narrow-lwl``, runs ``top-like-base`` and ``top-like-narrow``): both groups passed in both outlines, setup +69.5 ps (base) and +54.7 ps (narrow), hold +6.6 ps and +3.6 ps. The flat check on those netlists and parasitics, band minus partitions with the worst copy in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - SS, before
+     - SS, now
+     - FF, before
+     - FF, now
+     - flat hold, now
+   * - base
+     - -4.8 (-7.8)
+     - -2.9 (-8.1)
+     - -0.1 (-7.1)
+     - +3.9 (+6.3)
+     - +5.5 ps
+   * - narrow
+     - -4.4 (-9.1)
+     - -2.8 (-7.7)
+     - -4.7 (-12.4)
+     - -2.6 (-5.1)
+     - +1.8 ps
+
+::
+
+   PASS clock offset func SS: band mean 555.0 ps over 5741 registers, partitions' mean 557.8 ps, band minus partitions -2.8 ps, worst copy -7.7 ps (window 10 ps)
+   PASS clock offset func FF: band mean 373.3 ps over 5741 registers, partitions' mean 375.9 ps, band minus partitions -2.6 ps, worst copy -5.1 ps (window 10 ps)
+   PASS hold func FF: worst slack 1.8 ps, total 0.0 ps, 0 failing endpoints (propagated clocks)
+
+Every copy of both outlines now lies within the window at both corners and in both modes (shift: narrow -7.9 ps at SS, -5.3 ps at FF), and the pending row of the flat offset goes. The narrow east copies at FF moved from -10.8 to -12.4 ps to -1.0 to -4.0 ps. The latest copies are now the two whose drivers stand 30 and 45 um from their pins in the narrow outline (``u_pg2``, ``u_pg3``) and the 45 um one of the base outline (``u_pg2``, -8.1 ps at SS): the routed wire of a moved driver came out slower against the placement estimate than the trunk's did, so the wire knob has its own error of 2 to 3 ps. Flat hold in the narrow outline fell from +3.8 to +1.8 ps and flat setup from +67.0 to +43.3 ps, both still met; sign-off's own hold margin there fell from +4.9 to +3.6 ps.

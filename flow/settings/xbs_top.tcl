@@ -89,9 +89,10 @@ set clock_max_skew 30
 
 # the band's register mean against each partition's, whose registers lie
 # the mean_below_latest of its view's .clock file below the view's insertion
-# delay. Each partition pin gets a driver of its own, sized to even the
-# partitions out, and the tree's branches into the band get buffers until
-# each is within the tolerance.
+# delay. Each partition pin gets a driver of its own, with a master and a
+# distance from the pin that even the partitions out at both corners, and
+# the tree's branches into the band get buffers until each is within the
+# tolerance of the middle of the partitions' range.
 set balance_masters {}
 foreach vt {L SL} {
   foreach size {2 3 4 4f 5 6f 8 10 12f} {
@@ -99,6 +100,10 @@ foreach vt {L SL} {
   }
 }
 set balance_tolerance 2.0
+# distances of a partition pin's driver from its pin, in um, for the wire
+# that evens out the trunk's wire to the partitions (record "Clock balance
+# across the hierarchy", section "Like with like")
+set balance_distances {0 15 30 45 60 80}
 set balance_pin_master BUFx4_ASAP7_75t_SL
 set partition_window 10
 
