@@ -144,7 +144,7 @@ The top and a partition add up to 2.25% (VDD) and 2.66% (VSS) in the base revisi
 Clocks
 ------
 
-``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of commit ``688d4c6`` in each revision.
+``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of commit ``787e4ac`` in each revision.
 
 .. list-table::
    :header-rows: 1
@@ -156,28 +156,28 @@ Clocks
      - band's port registers off its mean, at most (ps)
    * - base
      - SS
-     - 503.7 / 519.1 / 535.8
-     - 533.6
-     - 13.1
+     - 525.3 / 544.3 / 561.8
+     - 558.1
+     - 14.3
    * - base
      - FF
-     - 331.0 / 345.9 / 356.5
-     - 352.9
-     - 9.3
+     - 346.2 / 361.5 / 371.2
+     - 367.1
+     - 9.1
    * - narrow
      - SS
-     - 514.4 / 524.6 / 540.8
-     - 538.5
-     - 15.7
+     - 530.2 / 540.5 / 560.3
+     - 554.4
+     - 18.4
    * - narrow
      - FF
-     - 339.4 / 352.7 / 367.8
-     - 364.2
-     - 15.1
+     - 345.7 / 360.1 / 376.7
+     - 371.6
+     - 16.5
 
-The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 5.5 ps longer at SS and 6.8 ps longer at FF than the base revision's.
+The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 3.8 ps shorter at SS and 1.4 ps shorter at FF than the base revision's.
 
-The partitions' registers come about 14 ps (SS) and 7 to 12 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 4.8 ps (SS) and 0.1 ps (FF) ahead of the partitions' in the base revision and 4.4 ps and 4.7 ps ahead in the narrow one. Every partition copy is within 10 ps of the band except the narrow revision's east copies at FF, the latest 12.4 ps after the band (pending row ``flat-timing-clock-offset``).
+The partitions' registers come about 14 ps (SS) and 6 to 12 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 2.9 ps (SS) ahead of the partitions' and 3.9 ps (FF) after it in the base revision, and 2.8 ps and 2.6 ps ahead in the narrow one. Every partition copy of both revisions is within 10 ps of the band at both corners, the furthest 8.1 ps (base, SS).
 
 ``axi_aclk`` is a clock output on the west edge at y = 286.764 um on M4. The block divides ``clk`` by two with a clock gate that passes every second rising edge, and forwards the gate's output to the pin, so ``axi_aclk`` runs at 525 MHz (1.904 ns) and is synchronous to ``clk``. The AXI4-Lite master must be clocked by ``axi_aclk`` as received at the pin, never by a copy of ``clk``, because every ``axi_`` port is timed against that pin. The master's own clock tree from the pin to its registers comes out of its 950 ps. ``axi_aclk`` stops only while both resets are asserted. In scan shift ``scan_en`` opens the divider's gate and ``axi_aclk`` follows ``clk``.
 

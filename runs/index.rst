@@ -377,6 +377,16 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 0
      - 7,315
      - :doc:`top_signoff`
+   * - ``top-like-base``, ``top-like-narrow``
+     - top in both outlines, partition drivers placed as well as sized, joint targets, band aimed at the middle, commit ``787e4ac``
+     - routed; sign-off groups parasitics and slack passed; flat check within 10 ps at every copy, corner and mode in both outlines (worst -8.1 ps base, -7.9 ps narrow)
+     - +69.5 base, +54.7 narrow (sign-off)
+     - 0
+     - +6.6 ps base, +3.6 ps narrow (sign-off)
+     - none
+     - 0
+     - 7,335 and 7,311
+     - :doc:`clock_balance`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
