@@ -310,14 +310,16 @@ The runs below judge the layouts and the partition's views from which these file
      - run
      - result
    * - partition (both revisions)
-     - ``release-pg``
-     - SIGNOFF PASS, 28 groups, 22 minutes
+     - ``release-1.1-pg``
+     - SIGNOFF PASS, 28 groups
    * - top, base
-     - ``release-top-base``
-     - SIGNOFF PASS, 29 groups, 1 hour 41 minutes
+     - ``release-1.1-top-base``
+     - SIGNOFF PASS, 29 groups, 1 h 55 min
    * - top, narrow
-     - ``release-top-narrow``
-     - SIGNOFF PASS, 29 groups, 1 hour 46 minutes
+     - ``release-1.1-top-narrow``
+     - SIGNOFF PASS, 29 groups, 1 hour 59 minutes
+
+These are the runs of release 1.1 (commit ``787e4ac``). The views of release 1.0 (commit ``d37e76b``, runs ``release-pg``, ``release-top-base`` and ``release-top-narrow``) hold the same partition and RTL, with the top's clock balanced by the earlier method.
 
 The DEFs and the GDS are copies of the files that these runs read, and the partition's abstract and timing views are those that the top's runs read. Each database is the one that its DEF was written from. The netlists, parasitics, constraints and the top's abstract are written by ``make handoff`` from the same final databases and were not themselves read by sign-off.
 

@@ -177,7 +177,7 @@ Like with like
 The narrow outline's release layout (commit ``d37e76b``, run ``release-top-narrow``) was timed again at SS and FF with the sign-off parasitics, with the router's extraction and with the placement estimate that the balance step uses, and the clock arrivals were read at every pin from the clock port down to each partition pin. Three findings:
 
 #. The split between the copies is already in the flow's own figures. At the stage where the balance runs, the narrow outline's east copies came 4 to 8 ps later than the west ones at FF while the two sides met at SS. The east partitions hang behind more trunk wire (the east inverter pair alone spans 76 um more, and the net into the east leaf buffers runs 106 um out and 75 um back), and the west ones make up for it with weaker pin drivers. Wire delay is the same at both corners, while a cell's is 0.6 times as long at FF, so a driver chosen to meet at SS leaves the wire-heavy side late at FF. With one master per pin, the balance could only share that error between the corners.
-#. The partitions' own trees add the same to every copy: flat, the registers of each copy lie 151 ps after its pin at FF, whatever its pin's slew.
+#. The partitions' own trees add the same to every copy: flat, the registers of each copy lie 151 ps after its pin at FF, whatever its pin's slew. The partition's views keep their own corners, as they are written one corner a session: the fast view's clock-to-output at ``cfg_rsp_tag`` starts at 191 ps against 322 ps in the slow view, and its longest clock path at 162 to 183 ps against 258 to 301 ps.
 #. Sign-off's parasitics put every clock pin of the top 10 to 14 ps later than the router's extraction at FF, and the east partition pins about 3.3 ps later again than the west ones. The difference sits on the long trunk nets (1.9 ps on the west net into the level-5 buffer and 3.6 ps on the east one).
 
 Changes, in ``flow/xbs_top_balance.tcl`` and the timing repair stage:

@@ -15,31 +15,31 @@ xbs_port_group-base,timed_endpoints,73669
 xbs_port_group-base,wire_length_um,467522
 xbs_top-base,bench_cells_per_slot,32
 xbs_top-base,bench_cycles,2509
-xbs_top-base,cell_area_um2,7290.8
+xbs_top-base,cell_area_um2,7335.13
 xbs_top-base,core_area_um2,231987
 xbs_top-base,die_area_um2,234416
 xbs_top-base,excepted_endpoints,24
 xbs_top-base,exceptions,5
-xbs_top-base,hold_slack_ns,0.007347
+xbs_top-base,hold_slack_ns,0.00658
 xbs_top-base,max_delays_ns,0.952
 xbs_top-base,period_ns,0.952
-xbs_top-base,power_mw,470.11
-xbs_top-base,setup_slack_ns,0.059498
+xbs_top-base,power_mw,470.034
+xbs_top-base,setup_slack_ns,0.069489
 xbs_top-base,synth_cells,39088
 xbs_top-base,timed_endpoints,49656
-xbs_top-base,wire_length_um,1.16415e+06
+xbs_top-base,wire_length_um,1.15831e+06
 xbs_top-narrow,bench_cells_per_slot,32
 xbs_top-narrow,bench_cycles,2509
-xbs_top-narrow,cell_area_um2,7315.02
+xbs_top-narrow,cell_area_um2,7311.26
 xbs_top-narrow,core_area_um2,220114
 xbs_top-narrow,die_area_um2,222456
 xbs_top-narrow,excepted_endpoints,24
 xbs_top-narrow,exceptions,5
-xbs_top-narrow,hold_slack_ns,0.00489
+xbs_top-narrow,hold_slack_ns,0.003631
 xbs_top-narrow,max_delays_ns,0.952
 xbs_top-narrow,period_ns,0.952
-xbs_top-narrow,power_mw,469.775
-xbs_top-narrow,setup_slack_ns,0.078111
+xbs_top-narrow,power_mw,469.748
+xbs_top-narrow,setup_slack_ns,0.054685
 xbs_top-narrow,synth_cells,39088
 xbs_top-narrow,timed_endpoints,49656
-xbs_top-narrow,wire_length_um,1.12975e+06
+xbs_top-narrow,wire_length_um,1.12994e+06

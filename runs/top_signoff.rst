@@ -194,4 +194,55 @@ Release run
      - 1 h 41 min (drc last)
      - 1 h 46 min (drc last)
 
-The pick-mask mutant is now caught in both outlines, and the one survivor is the dequeue enable's ``active`` term, which changes no pin (``runs/bench_tails.rst``). The own checks passed on these layouts (floorplan, flow, pins, the four-state check, scan shift through every chain in both revisions, flat timing of the base revision, SLVT share, summed static drop), except the flat clock offset of the narrow revision at FF (worst copy -12.4 ps against 10 ps, see ``runs/clock_balance.rst``) and SRAM power, which rests on the placeholder Liberty. ``make handoff`` and ``make handoff OUTLINE=narrow`` then built both revisions' views in the same checkout, 22 files and a manifest each.
+The pick-mask mutant is now caught in both outlines, and the one survivor is the dequeue enable's ``active`` term, which changes no pin (record "Bench: overtaking cells and the AXI turn"). The own checks passed on these layouts (floorplan, flow, pins, the four-state check, scan shift through every chain in both revisions, flat timing of the base revision, SLVT share, summed static drop), except the flat clock offset of the narrow revision at FF (worst copy -12.4 ps against 10 ps, see the record "Clock balance across the hierarchy") and SRAM power, which rests on the placeholder Liberty. ``make handoff`` and ``make handoff OUTLINE=narrow`` then built both revisions' views in the same checkout, 22 files and a manifest each.
+
+Release 1.1
+-----------
+
+``release-1.1`` is ``make signoff`` in a clean clone of commit ``787e4ac`` with an empty build folder, the balance of the section "Like with like" of the record "Clock balance across the hierarchy" being the only change to the layouts since release 1.0. The rebuilt layouts equal those of ``top-like-base`` and ``top-like-narrow`` byte for byte (same SHA-256 of both final DEFs), and the partition's equals release 1.0's.
+
+The partition's run (``release-1.1-pg``, ``-j 12``) ended in SIGNOFF PASS. Both top runs then started side by side at ``-j 4``. A run of the continuous integration, started by hand in another clone beside them to time it under load, took the machine's memory with them, and the kernel stopped the base run's sign-off process out of memory (``Killed`` in its log, ``oom-kill`` in the kernel's). The narrow run went on to SIGNOFF PASS (``release-1.1-top-narrow``, 1 hour 59 minutes). The base run was started again by hand, with the same ``make signoff-top-base`` in the same clone, while the narrow one was still running (``release-1.1-top-base``, 1 h 55 min), and the own checks were run again after it (``make signoff-checks``), since the first pass had found no report of the base run for the summed drop. ``make signoff`` itself therefore took 176 minutes and ended with the base top run and ``check-ir`` failed for that reason; with the base run and the checks repeated, every level and outline is signed off. Memory is the limit of this machine: two top runs hold 20 to 28 GB between them, and nothing heavy may run beside them.
+
+::
+
+   SIGNOFF PASS xbs_port_group-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS xbs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   sign-off steps that failed:
+     make check-sram-power
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrow
+   * - setup, SS
+     - +69.5 ps
+     - +54.7 ps
+   * - hold, FF
+     - +6.6 ps
+     - +3.6 ps
+   * - power on the sustained workload, TT
+     - 470.0 mW
+     - 469.7 mW
+   * - static drop, VDD and VSS
+     - 1.91% and 2.26%
+     - 1.83% and 2.26%
+   * - port registers off the clock mean, SS
+     - 10.7 ps (at most 47.6)
+     - 26.9 ps (at most 47.6)
+   * - mutants, all modules and control
+     - 30 of 30 (1 equivalent), 19 of 20 (2 equivalent)
+     - 30 of 30 (1 equivalent), 19 of 20 (2 equivalent)
+   * - coverage, lines and branches
+     - 99.76% and 97.48%
+     - 99.76% and 97.48%
+   * - drc
+     - 0 beyond 223,206 stock markers, 474 windows
+     - 0 beyond 214,622 stock markers, 450 windows
+   * - wall time
+     - 1 h 55 min
+     - 1 h 59 min (drc last)
+
+Every own check passed on these layouts but SRAM power: floorplan, flow, pins (9,672 pins held), the four-state check (192 cycles), scan shift through every chain in both revisions, flat timing in both revisions (every copy within 10 ps, the worst -8.1 ps in the base and -7.9 ps in the narrow revision; flat hold +5.5 and +1.8 ps), SLVT share (top 2.30% and 1.63%) and the summed static drop. ``make handoff`` and ``make handoff OUTLINE=narrow`` built both revisions' views in the same checkout, 22 files and a manifest each.
