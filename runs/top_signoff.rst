@@ -246,3 +246,23 @@ The partition's run (``release-1.1-pg``, ``-j 12``) ended in SIGNOFF PASS. Both 
      - 1 h 59 min (drc last)
 
 Every own check passed on these layouts but SRAM power: floorplan, flow, pins (9,672 pins held), the four-state check (192 cycles), scan shift through every chain in both revisions, flat timing in both revisions (every copy within 10 ps, the worst -8.1 ps in the base and -7.9 ps in the narrow revision; flat hold +5.5 and +1.8 ps), SLVT share (top 2.30% and 1.63%) and the summed static drop. ``make handoff`` and ``make handoff OUTLINE=narrow`` built both revisions' views in the same checkout, 22 files and a manifest each.
+
+Release 1.2
+-----------
+
+``release-1.2`` is ``make signoff`` in a clean clone of commit ``d20ff05`` with an empty build folder, started at 18:28 with nothing else running on the machine and left alone until it ended at 22:02 (213 minutes). Against ``787e4ac`` the commit changes documents and run records only. No step was repeated by hand. The three final DEFs have the same SHA-256 as those of ``release-1.1`` and of the development build (base top ``4b20c5b7...``, narrow top ``136826c6...``, partition ``0bd8a3a8...``), and the figures that the three runs wrote to ``runs/signoff.csv`` with ``--record`` are those already there, so the file came out unchanged.
+
+The rebuild of the partition and of both tops and the partition's whole run (``release-1.2-pg``, ``-j 12``) took 57 minutes. The two top runs then ran side by side at ``-j 4``, with 30 GB of the machine's 47 GB in use at their peak: ``release-1.2-top-narrow`` in 8,967 s and ``release-1.2-top-base`` in 8,982 s, drc ending each (the mutants group ended at 6,725 and 7,147 s). The own checks then took 7 minutes. The command's last lines::
+
+   SIGNOFF PASS xbs_port_group-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS xbs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAILED: make check-sram-power
+   sign-off steps that failed:
+     make check-sram-power
+
+``check-sram-power`` fails on the twelve SRAMs of the partition (2.769 mW per 128x64 against 2.0 mW, 2.867 mW per 64x64 against 2.5 mW, floor 2.955 mW), as listed in the pending row ``sram-power``; its lines on the clocked cycles pass (each 128x64 clocked 4 times a slot and each 64x64 clock pin twice, the floor at full rate). Every other own check passed: floorplan, flow, pins, the four-state check, scan shift through the eight chains of both revisions, flat timing in both revisions, SLVT share and the summed static drop.
+
+The figures equal those of release 1.1 in every row of the section above: setup +69.5 ps (base) and +54.7 ps (narrow) at SS, hold +6.6 ps and +3.6 ps at FF, power 470.0 mW and 469.7 mW, static drop 1.91% and 2.26% (base) and 1.83% and 2.26% (narrow), port registers 10.7 ps and 26.9 ps off the clock mean at SS in ``func`` (at most 47.6 ps; 17.2 ps and 27.0 ps at worst over modes, corners and clocks, the run's ``port_skew_ns``), drc 0 beyond 223,206 and 214,622 stock markers, mutants 30 of 30 and 19 of 20, coverage 99.76% and 97.48%; the partition's setup +83.5 ps and hold +5.3 ps. Flat, the band lies -2.9 ps (SS) and +3.9 ps (FF) from the partitions in the base revision and -2.8 ps and -2.6 ps in the narrow one, every copy within the 10 ps window (worst -8.1 ps base, -7.9 ps narrow in shift), with flat hold +5.5 ps and +1.8 ps.
+
+``make handoff`` and ``make handoff OUTLINE=narrow`` then built both revisions' views in the same clone. Their manifests list the same SHA-256 as release 1.1's for 21 of the 22 files of each revision. The merged GDS of the top has the same size, and differs only in the creation dates of its library and structure headers: with those date fields zeroed, both revisions' files hash alike (checked by a one-off script, not part of the project).
