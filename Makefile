@@ -288,12 +288,25 @@ signoff-top-narrow:
 	signoff run signoff/$(TOP).toml -D variant=narrow -j $(SIGNOFF_TOP_JOBS) --record > $(BUILD)/signoff-$(TOP)-narrow.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff-$(TOP)-narrow.log; exit $$status
 
+# the partition's run needs no top layout, so both outlines of the top are
+# laid out beside it, side by side as in ci-layouts, each with its log in
+# build/; the narrow one starts later, so that the two never write a shared
+# stamp at once
+.PHONY: layouts-top
+layouts-top:
+	@$(MAKE) gds-top > $(BUILD)/layout-base.log 2>&1 & base=$$!; sleep 45; \
+	$(MAKE) OUTLINE=narrow gds-top > $(BUILD)/layout-narrow.log 2>&1; narrow=$$?; \
+	wait $$base; status=$$?; tail -n 3 $(BUILD)/layout-base.log $(BUILD)/layout-narrow.log; \
+	[ $$status -eq 0 ] && [ $$narrow -eq 0 ]
+
 signoff-pg:
 	@failed=""; \
-	$(call signoff_step,$(MAKE) gds-pg views-pg) \
-	$(call signoff_step,$(MAKE) gds-top) \
-	$(call signoff_step,$(MAKE) OUTLINE=narrow gds-top) \
+	$(call signoff_step,$(MAKE) gds-pg views-pg synth-top) \
+	$(MAKE) layouts-top > $(BUILD)/signoff-layouts.log 2>&1 & layouts=$$!; \
 	$(call signoff_step,signoff run signoff/$(PG).toml -j $(SIGNOFF_PG_JOBS) --record) \
+	echo "== $(MAKE) layouts-top (beside the partition's run)"; \
+	if wait $$layouts; then tail -n 6 $(BUILD)/signoff-layouts.log; \
+	else tail -n 30 $(BUILD)/signoff-layouts.log; echo "FAILED: $(MAKE) layouts-top"; failed="$$failed\n  $(MAKE) layouts-top"; fi; \
 	if [ -n "$$failed" ]; then printf "sign-off steps that failed:$$failed\n"; exit 1; fi
 
 signoff-top:
