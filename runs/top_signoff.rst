@@ -266,3 +266,50 @@ The rebuild of the partition and of both tops and the partition's whole run (``r
 The figures equal those of release 1.1 in every row of the section above: setup +69.5 ps (base) and +54.7 ps (narrow) at SS, hold +6.6 ps and +3.6 ps at FF, power 470.0 mW and 469.7 mW, static drop 1.91% and 2.26% (base) and 1.83% and 2.26% (narrow), port registers 10.7 ps and 26.9 ps off the clock mean at SS in ``func`` (at most 47.6 ps; 17.2 ps and 27.0 ps at worst over modes, corners and clocks, the run's ``port_skew_ns``), drc 0 beyond 223,206 and 214,622 stock markers, mutants 30 of 30 and 19 of 20, coverage 99.76% and 97.48%; the partition's setup +83.5 ps and hold +5.3 ps. Flat, the band lies -2.9 ps (SS) and +3.9 ps (FF) from the partitions in the base revision and -2.8 ps and -2.6 ps in the narrow one, every copy within the 10 ps window (worst -8.1 ps base, -7.9 ps narrow in shift), with flat hold +5.5 ps and +1.8 ps.
 
 ``make handoff`` and ``make handoff OUTLINE=narrow`` then built both revisions' views in the same clone. Their manifests list the same SHA-256 as release 1.1's for 21 of the 22 files of each revision. The merged GDS of the top has the same size, and differs only in the creation dates of its library and structure headers: with those date fields zeroed, both revisions' files hash alike (checked by a one-off script, not part of the project).
+
+Release 1.3 on a new machine
+----------------------------
+
+``release-1.3`` is ``make signoff`` in a clean clone of commit ``47b0a20`` (documents and run records only, against ``d20ff05``) on a machine laid anew: its build cache was empty and it held nothing from earlier runs. It was started in the first minute of a session, at 23:00:49, with nothing else running, and left alone until it ended at 04:08:13: 307 minutes. No step was repeated. The three final DEFs again have the SHA-256 of release 1.1's (base top ``4b20c5b7...``, narrow top ``136826c6...``, partition ``0bd8a3a8...``), and ``runs/signoff.csv``, written again by the three runs with ``--record``, came out unchanged. The command's last lines::
+
+   SIGNOFF PASS xbs_port_group-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS xbs_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAILED: make check-sram-power
+   make signoff: 307 minutes
+   sign-off steps that failed:
+     make signoff-checks
+
+Every figure equals release 1.2's: setup +69.5 ps (base) and +54.7 ps (narrow) at SS, hold +6.6 ps and +3.6 ps at FF, power 470.0 mW and 469.7 mW, drc 0 beyond 223,206 and 214,622 stock markers (474 and 450 windows), mutants 30 of 30 and 19 of 20 with survivor 104 in both outlines; the partition's setup +83.5 ps and hold +5.3 ps. The own checks gave what they gave in release 1.2: flat setup +69.4 ps and +43.3 ps, flat hold +5.5 ps and +1.8 ps, every partition copy within the 10 ps window (worst -8.1 ps base, -7.9 ps narrow), 9,672 kept pins, eight chains through all 13,609 partition and 114,680 top flops, SLVT 2.30% and 1.63%, summed drop 2.34% and 2.66% (base) and 2.26% and 2.66% (narrow); ``check-sram-power`` fails as listed in the pending row ``sram-power`` (2.769 mW and 2.867 mW against 2.0 and 2.5 mW, floor 2.955 mW). ``make handoff`` and ``make handoff OUTLINE=narrow`` then built 22 files and a manifest for each revision in the same clone in 103 seconds; the manifests give the final DEFs above.
+
+The wall time is where this run differs. Each step took 1.4 to 1.5 times as long as in release 1.2, on the same kind of machine (15 cores, 47 GB, cores reading 2.0 GHz, no time stolen by the host in the one sample read, a load of eight processes whenever it was read):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``release-1.2``
+     - ``release-1.3``
+   * - partition to GDS and views, both tops to GDS one after the other, the partition's run
+     - 57 min
+     - 85 min (4, 19.5, 20 and 41 min)
+   * - both top runs side by side, ``-j 4``
+     - 2 h 30 min
+     - 3 h 31 min (base, 12,642 s) and 3 h 32 min (narrow, 12,743 s)
+   * - own checks
+     - 7 min
+     - 10 min
+   * - ``make signoff``
+     - 213 min
+     - 307 min
+
+``make signoff`` therefore missed the five hours that it is allowed on this machine by 7 minutes. Two causes stand on the critical path. First, the two top layouts were built one after the other before the partition's run, which reads neither of them: 39 minutes. Second, drc ends each top run: its 474 and 450 windows run one core each in the run's four job slots, which the port audit (about 110 minutes for each mode, one core each) and the mutants share, so drc ended 3,129 s after the last other group (routing) in the base run and 2,666 s after it in the narrow one. Seven of the 15 cores stayed idle through the top runs, but memory, not cores, sets their job count: the two runs' sign-off processes alone held 22 GB, and the machine's use reached 31 GB in the samples taken, so more jobs for each run are not known to fit.
+
+The first cause is removed: ``make signoff-pg`` now builds the top's netlist with the partition and lays out both outlines side by side beside the partition's run, as the continuous integration already does (section "Schedule" below). The second stays, listed in the README.
+
+Schedule
+--------
+
+``schedule-pg`` is ``make signoff-pg`` at commit ``7a4a37f`` in a clean clone on the same machine, with an empty build folder and nothing else running, started at 04:08:58 right after ``release-1.3``: the first part of ``make signoff`` in its new order. The partition to GDS, its three views and the top's synthesized netlist took 4 minutes. The two top layouts then ran side by side beside the partition's run and ended at 04:41:51 (base) and 04:44:10 (narrow), 31 minutes for both, against 39.5 minutes one after the other; each layout's timing repair took 25 minutes instead of 15 under the shared load. Both final DEFs and the partition's have the SHA-256 of release 1.1's, so the order changes no result. The partition's run, slowed by the layouts beside it, ended in SIGNOFF PASS after 2,738 s (46 minutes, against 41) with the same figures (setup +83.5 ps, hold +5.3 ps), and ``runs/signoff.csv`` came out unchanged. The part ended after 50 minutes, against 85 in ``release-1.3``.
+
+With the top runs and the own checks as long as in ``release-1.3`` (3 h 32 min and 10 min), ``make signoff`` would take about 272 minutes on this machine; that sum is an estimate, since the whole command has not been run in the new order.
