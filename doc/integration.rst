@@ -310,16 +310,16 @@ The runs below judge the layouts and the partition's views from which these file
      - run
      - result
    * - partition (both revisions)
-     - ``release-1.3-pg``
+     - ``release-1.4-pg``
      - SIGNOFF PASS, 28 groups
    * - top, base
-     - ``release-1.3-top-base``
-     - SIGNOFF PASS, 29 groups, 3 h 31 min
+     - ``release-1.4-top-base``
+     - SIGNOFF PASS, 29 groups, 3 h 49 min
    * - top, narrow
-     - ``release-1.3-top-narrow``
-     - SIGNOFF PASS, 29 groups, 3 h 32 min
+     - ``release-1.4-top-narrow``
+     - SIGNOFF PASS, 29 groups, 3 h 47 min
 
-These are the runs of release 1.3 (commit ``47b0a20``), on a machine laid anew. Its files, and those of release 1.2 (commit ``d20ff05``, runs ``release-1.2-pg``, ``release-1.2-top-base`` and ``release-1.2-top-narrow``), are those of release 1.1 (commit ``787e4ac``, runs ``release-1.1-pg``, ``release-1.1-top-base`` and ``release-1.1-top-narrow``) by SHA-256, but for the creation dates inside each merged GDS. The views of release 1.0 (commit ``d37e76b``, runs ``release-pg``, ``release-top-base`` and ``release-top-narrow``) hold the same partition and RTL, with the top's clock balanced by the earlier method.
+These are the runs of release 1.4 (commit ``ef520b3``, runs ``release-1.4-pg``, ``release-1.4-top-base`` and ``release-1.4-top-narrow``). Its files, those of release 1.3 (commit ``47b0a20``, on a machine laid anew) and those of release 1.2 (commit ``d20ff05``, runs ``release-1.2-pg``, ``release-1.2-top-base`` and ``release-1.2-top-narrow``), are those of release 1.1 (commit ``787e4ac``, runs ``release-1.1-pg``, ``release-1.1-top-base`` and ``release-1.1-top-narrow``) by SHA-256, but for the creation dates inside each merged GDS. The views of release 1.0 (commit ``d37e76b``, runs ``release-pg``, ``release-top-base`` and ``release-top-narrow``) hold the same partition and RTL, with the top's clock balanced by the earlier method.
 
 The DEFs and the GDS are copies of the files that these runs read, and the partition's abstract and timing views are those that the top's runs read. Each database is the one that its DEF was written from. The netlists, parasitics, constraints and the top's abstract are written by ``make handoff`` from the same final databases and were not themselves read by sign-off.
 

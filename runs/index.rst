@@ -517,7 +517,47 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 
      - 
      - :doc:`top_signoff`
+   * - ``release-1.4``
+     - ``make signoff`` in a clean checkout of ``ef520b3`` (top layouts beside the partition's run), empty build cache, nothing else running, started in the first minute of a session
+     - every level rebuilt (final DEFs equal to release 1.1's), then the three runs below and the own checks, 286 minutes, no step repeated: all pass but SRAM power; within the five hours
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_signoff`
+   * - ``release-1.4-pg``
+     - partition, 85 x 247.68 um, part of ``release-1.4``
+     - whole sign-off run, ``-j 12``, beside both top layouts: SIGNOFF PASS
+     - +83.5 (sign-off)
+     - 0
+     - +5.3 ps
+     - none
+     - 0
+     - 
+     - :doc:`top_signoff`
+   * - ``release-1.4-top-base``
+     - top, 784 x 299 um, part of ``release-1.4``
+     - whole sign-off run, ``-j 4``, 3 h 49 min: SIGNOFF PASS, 29 groups
+     - +69.5 (sign-off)
+     - 0
+     - +6.6 ps
+     - none
+     - 0
+     - 7,335
+     - :doc:`top_signoff`
+   * - ``release-1.4-top-narrow``
+     - top, 744 x 299 um, part of ``release-1.4``
+     - whole sign-off run, ``-j 4``, 3 h 47 min: SIGNOFF PASS, 29 groups
+     - +54.7 (sign-off)
+     - 0
+     - +3.6 ps
+     - none
+     - 0
+     - 7,311
+     - :doc:`top_signoff`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
-``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.1-pg``, ``release-1.1-top-base`` and ``release-1.1-top-narrow``, which ``release-1.2-pg``, ``release-1.2-top-base`` and ``release-1.2-top-narrow``, and then ``release-1.3-pg``, ``release-1.3-top-base`` and ``release-1.3-top-narrow``, the last run of each level and outline, wrote again unchanged.
+``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.1-pg``, ``release-1.1-top-base`` and ``release-1.1-top-narrow``, which ``release-1.2-pg``, ``release-1.2-top-base`` and ``release-1.2-top-narrow``, then ``release-1.3-pg``, ``release-1.3-top-base`` and ``release-1.3-top-narrow``, and then ``release-1.4-pg``, ``release-1.4-top-base`` and ``release-1.4-top-narrow``, the last run of each level and outline, wrote again unchanged.

@@ -313,3 +313,39 @@ Schedule
 ``schedule-pg`` is ``make signoff-pg`` at commit ``7a4a37f`` in a clean clone on the same machine, with an empty build folder and nothing else running, started at 04:08:58 right after ``release-1.3``: the first part of ``make signoff`` in its new order. The partition to GDS, its three views and the top's synthesized netlist took 4 minutes. The two top layouts then ran side by side beside the partition's run and ended at 04:41:51 (base) and 04:44:10 (narrow), 31 minutes for both, against 39.5 minutes one after the other; each layout's timing repair took 25 minutes instead of 15 under the shared load. Both final DEFs and the partition's have the SHA-256 of release 1.1's, so the order changes no result. The partition's run, slowed by the layouts beside it, ended in SIGNOFF PASS after 2,738 s (46 minutes, against 41) with the same figures (setup +83.5 ps, hold +5.3 ps), and ``runs/signoff.csv`` came out unchanged. The part ended after 50 minutes, against 85 in ``release-1.3``.
 
 With the top runs and the own checks as long as in ``release-1.3`` (3 h 32 min and 10 min), ``make signoff`` would take about 272 minutes on this machine; that sum is an estimate, since the whole command has not been run in the new order.
+
+Release 1.4
+-----------
+
+``release-1.4`` is ``make signoff`` in a clean clone of commit ``ef520b3`` (the order of ``7a4a37f``, and documents and run records) on the machine of ``release-1.3``, with an empty build cache. It was started in the first minute of a session, at 05:35:24, with nothing else running, and left alone until it ended at 10:21:55: 286 minutes (17,195 s), within the five hours. No step was repeated. The three final DEFs again have the SHA-256 of release 1.1's (base top ``4b20c5b7...``, narrow top ``136826c6...``, partition ``0bd8a3a8...``), and ``runs/signoff.csv``, written again by the three runs with ``--record``, came out unchanged. The command's last lines::
+
+   SIGNOFF PASS xbs_port_group-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS xbs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAILED: make check-sram-power
+   make signoff: 286 minutes
+   sign-off steps that failed:
+     make signoff-checks
+
+Every figure equals release 1.3's: setup +69.5 ps (base) and +54.7 ps (narrow) at SS, hold +6.6 ps and +3.6 ps at FF, mutants with survivor 104 in both outlines, drc 0 beyond 223,206 stock markers in the base revision; the partition's setup +83.5 ps and hold +5.3 ps. The own checks: flat setup +69.4 ps and +43.3 ps, flat hold +5.5 ps and +1.8 ps, every partition copy within the 10 ps window (worst -8.1 ps base, -7.9 ps narrow), 9,672 kept pins, eight chains through all 13,609 partition and 114,680 top flops; ``check-sram-power`` fails as listed in the pending row ``sram-power`` (2.769 mW and 2.867 mW against 2.0 and 2.5 mW, floor 2.955 mW). ``make handoff`` and ``make handoff OUTLINE=narrow`` then built 22 files and a manifest for each revision in the same clone. Against ``release-1.3``'s manifests, 21 of the 22 files of each revision have the same SHA-256; the merged GDS of the top has the same size and another hash, as its creation dates differ (not checked field by field in this run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``release-1.3``
+     - ``release-1.4``
+   * - partition to GDS and views, the top's netlist, both top layouts and the partition's run
+     - 85 min (top layouts one after the other before the partition's run)
+     - 48 min (05:35:24 to 06:23:06; top layouts side by side beside the partition's run, ended 06:07:07 and 06:09:19)
+   * - both top runs side by side, ``-j 4``
+     - 3 h 31 min (base, 12,642 s) and 3 h 32 min (narrow, 12,743 s)
+     - 3 h 49 min (base, 13,726 s) and 3 h 47 min (narrow, 13,602 s)
+   * - own checks
+     - 10 min
+     - 10 min
+   * - ``make signoff``
+     - 307 min
+     - 286 min
+
+The first part took 48 minutes, near the 50 of ``schedule-pg``. Each top run took about 1,000 s longer than in ``release-1.3``, on the same machine with nothing else running, so the whole command took 286 minutes, not the 272 estimated; the cause of that spread was not found. drc again ended each top run: 3,110 s after routing, the last other group, in the base run (routing at 10,616 s, drc at 13,726 s) and 2,922 s after it in the narrow one (10,680 s and 13,602 s). It stays the long pole, and the margin to the five hours is 14 minutes.
