@@ -1,6 +1,7 @@
 module xbs_axi_slave (
   input  logic axi_clk,
   input  logic axi_rst_n,
+  input  logic axi_early_n,
   input  logic core_req_n,
   input  logic core_ready,
 
@@ -45,6 +46,9 @@ module xbs_axi_slave (
   end
 
   // outputs held low by the resets
+  // the synchronizer's output falls with the pin, while the state below is
+  // reset only two edges later, or after the clock starts again
+  logic axi_open;
   logic accepting;
   logic aw_offer;
   logic w_offer;
@@ -52,12 +56,13 @@ module xbs_axi_slave (
   logic b_pending;
   logic r_pending;
 
-  assign accepting = axi_rst_n && core_open;
+  assign axi_open = axi_early_n && axi_rst_n;
+  assign accepting = axi_open && core_open;
   assign awready = aw_offer && accepting;
   assign wready = w_offer && accepting;
   assign arready = ar_offer && accepting;
-  assign bvalid = b_pending && axi_rst_n;
-  assign rvalid = r_pending && axi_rst_n;
+  assign bvalid = b_pending && axi_open;
+  assign rvalid = r_pending && axi_open;
 
   // one transfer at a time, alternating when both wait
   typedef enum logic [2:0] {
@@ -105,15 +110,24 @@ module xbs_axi_slave (
             ar_offer <= 1'b1;
           end
         end
+        // a transfer taken on the edge at which a core reset takes the
+        // readies down is answered SLVERR at once, since the request may be
+        // gone again by the next edge
         WRITE_OFFER: begin
           aw_offer <= 1'b0;
           w_offer <= 1'b0;
           if (awready && awvalid && wvalid) begin
-            state <= BUSY;
             last_read <= 1'b0;
             cmd_write <= 1'b1;
             cmd_strobe <= |wstrb;
             cmd_addr <= awaddr[15:2];
+            if (core_req_n) begin
+              state <= BUSY;
+            end else begin
+              state <= WRITE_RESP;
+              b_pending <= 1'b1;
+              bresp <= SLVERR;
+            end
           end else begin
             state <= IDLE;
           end
@@ -121,11 +135,18 @@ module xbs_axi_slave (
         READ_OFFER: begin
           ar_offer <= 1'b0;
           if (arready && arvalid) begin
-            state <= BUSY;
             last_read <= 1'b1;
             cmd_write <= 1'b0;
             cmd_strobe <= 1'b0;
             cmd_addr <= araddr[15:2];
+            if (core_req_n) begin
+              state <= BUSY;
+            end else begin
+              state <= READ_RESP;
+              r_pending <= 1'b1;
+              rresp <= SLVERR;
+              rdata <= '0;
+            end
           end else begin
             state <= IDLE;
           end

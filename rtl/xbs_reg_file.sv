@@ -89,7 +89,9 @@ module xbs_reg_file
   logic [31:0] ack_count;
   logic [31:0] nack_count;
 
-  assign start = state == IDLE && cmd_valid && axi_rst_n;
+  // no command starts while the partitions are in reset or clearing, since
+  // they ignore requests then and the answer would never come
+  assign start = state == IDLE && cmd_valid && axi_rst_n && core_ready;
   assign issue = start && needs_partition && !cfg_pending;
   assign clear_acks = start && cmd_write && cmd_strobe && is_ack_count;
   assign clear_nacks = start && cmd_write && cmd_strobe && is_nack_count;

@@ -4,6 +4,7 @@ module xbs_reset_sync (
   input  logic test_mode,
   input  logic scan_en,
   input  logic scan_in,
+  output logic reset_early_n,
   output logic reset_n
 );
 
@@ -35,5 +36,8 @@ module xbs_reset_sync (
   end
 
   assign reset_n = stage_q[1];
+
+  // asserted with the pin, for outputs that must fall before any clock edge
+  assign reset_early_n = bypass_n;
 
 endmodule

@@ -57,6 +57,7 @@ module xbs_top
   logic axi_clk;
   logic core_req_n;
   logic axi_rst_n;
+  logic axi_early_n;
   logic timer_rst_n;
   logic resolver_rst_n;
   logic egress_rst_n;
@@ -71,6 +72,7 @@ module xbs_top
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (group_scan_out[GROUPS-1][0]),
+    .reset_early_n (),
     .reset_n       (core_req_n)
   );
 
@@ -84,6 +86,7 @@ module xbs_top
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (group_scan_out[GROUPS-1][2]),
+    .reset_early_n (),
     .reset_n       (axi_req_on_clk_n)
   );
 
@@ -103,6 +106,7 @@ module xbs_top
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (group_scan_out[GROUPS-1][1]),
+    .reset_early_n (axi_early_n),
     .reset_n       (axi_rst_n)
   );
 
@@ -239,6 +243,7 @@ module xbs_top
   xbs_axi_slave u_axi_slave (
     .axi_clk     (axi_clk),
     .axi_rst_n   (axi_rst_n),
+    .axi_early_n (axi_early_n),
     .core_req_n  (core_req_n),
     .core_ready  (core_ready),
     .awvalid     (axi_awvalid),

@@ -260,16 +260,30 @@ module xbs_tracker
   assign seq_in_use = |seq_match;
 
   // matcher requests, the byte of outputs for the next cycle
+  // the four bytes of a slot come from the requests of c-1, because the
+  // answers of the last slot arrive before the later bytes are built
   logic [1:0] byte_index;
+  logic [N-1:0] request_held_q;
+  logic [N-1:0] request_slot;
   logic [7:0] request_byte;
   logic [7:0] mat_req_bits_q;
 
   assign byte_index = {phase[1] | phase[2], phase[0] | phase[2]};
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_held_q <= '0;
+    end else if (phase[3]) begin
+      request_held_q <= request_q;
+    end
+  end
+
+  assign request_slot = phase[3] ? request_q : request_held_q;
+
   always_comb begin
     request_byte = '0;
     for (int e = 0; e < N; e++) begin
-      if (request_q[e] && voq[e][VOQ_BITS-1:VOQ_BITS-2] == byte_index) begin
+      if (request_slot[e] && voq[e][VOQ_BITS-1:VOQ_BITS-2] == byte_index) begin
         request_byte[voq[e][VOQ_BITS-3:CLASS_BITS]] = 1'b1;
       end
     end
