@@ -587,6 +587,55 @@ module xbs_tb;
     return n >= 4 && wait_send_cycle[n-1] - wait_send_cycle[n-2] == 8 && wait_send_cycle[n-2] - wait_send_cycle[n-3] == 8;
   endfunction
 
+  // grant_slot run: one cell on each watched port, its output closed until the cell's second send
+  logic [PORTS-1:0] grant_watch = '0;
+  int grant_output [PORTS];
+  int grant_serial [PORTS];
+  longint grant_sends [PORTS][$];
+  int grant_summaries [PORTS];
+  longint grant_summary_slot [PORTS];
+  logic grant_summary_resend [PORTS];
+  int grant_summary_class [PORTS];
+  int grant_summary_seq [PORTS];
+
+  function automatic void grant_cycle(input longint last);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      int j;
+      if (!grant_watch[p]) begin
+        continue;
+      end
+      j = grant_output[p];
+
+      // sends, seen at beat 0 in c3
+      if (seen_beat_valid[p] === 1'b1 && beat_index(seen_beat_data[p]) == 0) begin
+        int serial;
+        serial = beat_serial(seen_beat_data[p]);
+        if (grant_serial[p] < 0) begin
+          grant_serial[p] = serial;
+        end
+        if (serial != grant_serial[p]) begin
+          bench_fail($sformatf("cycle %0d port %0d: serial %0d sent beside the watched serial %0d", last, p, serial, grant_serial[p]));
+        end else begin
+          grant_sends[p].push_back((last - 3 - u_model.slot_base) / 4);
+          if (grant_sends[p].size() == 2) begin
+            blocked_outputs[j] = 1'b0;
+            xbar_out_ready[j] = 1'b1;
+          end
+        end
+      end
+
+      // summaries in c4
+      if (seen_egr_valid[j] === 1'b1 && int'(seen_egr_src_port[j]) == p) begin
+        grant_summaries[p]++;
+        grant_summary_slot[p] = (last - 4 - u_model.slot_base) / 4;
+        grant_summary_resend[p] = seen_egr_resend[j];
+        grant_summary_class[p] = int'(seen_egr_class[j]);
+        grant_summary_seq[p] = int'(seen_egr_seq[j]);
+      end
+    end
+  endfunction
+
   // AXI handshakes at an axi_aclk edge, from the values of the cycle before it
   function automatic void axi_edge();
     hs_ar = axi_arvalid && seen_arready === 1'b1;
@@ -712,6 +761,9 @@ module xbs_tb;
     drive_ready();
     if (overtake_on) begin
       overtake_cycle(cycle - 1);
+    end
+    if (grant_watch != '0) begin
+      grant_cycle(cycle - 1);
     end
   end
 
@@ -1978,6 +2030,132 @@ module xbs_tb;
     overtake_on = 0;
   endtask
 
+  // each port in ports sends one cell to port_output, nacked at its first send and at its speculative
+  // resend because the output is not ready. The requests of the slot of the resend are the first to
+  // show the nack, so the grant and the scheduled send come three slots later, in slot s+5.
+  task automatic grant_cells(input logic [PORTS-1:0] ports);
+    int expected_seq [PORTS];
+    longint start;
+    bit waiting;
+
+    ready_mode = READY_MASK;
+    blocked_outputs = '0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      blocked_outputs[port_output[p]] = 1'b1;
+      grant_output[p] = port_output[p];
+      grant_serial[p] = -1;
+      grant_sends[p].delete();
+      grant_summaries[p] = 0;
+      expected_seq[p] = u_model.dequeued[p][port_output[p] * CLASSES + port_class[p]] % (1 << SEQ_BITS);
+      port_mode[p] = TRAFFIC_FIXED;
+      port_budget[p] = 1;
+    end
+    grant_watch = ports;
+
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        waiting |= ports[p] && grant_summaries[p] == 0;
+      end
+    end while (waiting && cycle - start < 600);
+    cycles(8);
+    grant_watch = '0;
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      int j;
+      string slots;
+      if (!ports[p]) begin
+        continue;
+      end
+      j = grant_output[p];
+      slots = "";
+      foreach (grant_sends[p][k]) begin
+        slots = {slots, $sformatf(" %0d", grant_sends[p][k])};
+      end
+      if (grant_sends[p].size() != 3) begin
+        bench_fail($sformatf("grant slot: port %0d output %0d sent %0d times, in slots%s, expected three sends",
+                             p, j, grant_sends[p].size(), slots));
+        continue;
+      end
+      if (grant_sends[p][1] != grant_sends[p][0] + 2) begin
+        bench_fail($sformatf("grant slot: port %0d output %0d resent in slot s+%0d (slots%s), expected s+2",
+                             p, j, grant_sends[p][1] - grant_sends[p][0], slots));
+      end
+      if (grant_sends[p][2] != grant_sends[p][0] + 5) begin
+        bench_fail($sformatf("grant slot: port %0d output %0d scheduled send in slot s+%0d (slots%s), expected s+5",
+                             p, j, grant_sends[p][2] - grant_sends[p][0], slots));
+      end
+      if (grant_summaries[p] != 1 || grant_summary_slot[p] != grant_sends[p][2] || grant_summary_resend[p] !== 1'b1
+          || grant_summary_class[p] != port_class[p] || grant_summary_seq[p] != expected_seq[p]) begin
+        bench_fail($sformatf("grant slot: port %0d output %0d has %0d summaries, the last in slot %0d with resend %b class %0d seq %0d, expected one in slot %0d with 1 %0d %0d",
+                             p, j, grant_summaries[p], grant_summary_slot[p], grant_summary_resend[p], grant_summary_class[p],
+                             grant_summary_seq[p], grant_sends[p][2], port_class[p], expected_seq[p]));
+      end
+      $display("cycle %0d: port %0d output %0d sent in slots%s, delivered in slot %0d with resend %b and number %0d",
+               cycle, p, j, slots, grant_summary_slot[p], grant_summary_resend[p], grant_summary_seq[p]);
+    end
+
+    // grants left over from the last requests must pass before the next cell
+    traffic_off();
+    drain(2000);
+    wait_slots(8);
+  endtask
+
+  task automatic grant_single(input int port, input int out, input int cls);
+    logic [PORTS-1:0] ports;
+    port_output[port] = out;
+    port_class[port] = cls;
+    ports = '0;
+    ports[port] = 1'b1;
+    grant_cells(ports);
+  endtask
+
+  task automatic run_grant_slot();
+    latency_min = 3;
+    latency_max = 3;
+    backlog_cap = 8;
+
+    // one port at a time, two outputs of each request byte
+    grant_single(0, 0, 0);
+    grant_single(9, 7, 1);
+    grant_single(18, 8, 2);
+    grant_single(27, 15, 3);
+    grant_single(4, 16, 0);
+    grant_single(13, 23, 1);
+    grant_single(22, 24, 2);
+    grant_single(31, 31, 3);
+
+    // four ports together, one output in each byte
+    port_output[2] = 5;
+    port_output[11] = 12;
+    port_output[21] = 19;
+    port_output[28] = 30;
+    port_class[2] = 3;
+    port_class[11] = 2;
+    port_class[21] = 1;
+    port_class[28] = 0;
+    grant_cells(32'h1020_0804);
+
+    // four ports of one partition together, port 4 on its earlier VOQ
+    port_output[4] = 16;
+    port_output[5] = 3;
+    port_output[6] = 12;
+    port_output[7] = 27;
+    port_class[4] = 0;
+    port_class[5] = 1;
+    port_class[6] = 2;
+    port_class[7] = 3;
+    grant_cells(32'h0000_00f0);
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -2004,6 +2182,7 @@ module xbs_tb;
       "hotspot": watchdog_cycles = 12000;
       "entries": watchdog_cycles = 12000;
       "overtake": watchdog_cycles = 4000;
+      "grant_slot": watchdog_cycles = 4000;
       default: watchdog_cycles = 10000;
     endcase
 
@@ -2026,6 +2205,7 @@ module xbs_tb;
       "entries": run_entries();
       "reset_order": run_reset_order();
       "overtake": run_overtake();
+      "grant_slot": run_grant_slot();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
