@@ -37,7 +37,8 @@ module xbs_reset_sync (
 
   assign reset_n = stage_q[1];
 
-  // asserted with the pin, for outputs that must fall before any clock edge
-  assign reset_early_n = bypass_n;
+  // cleared with the pin, for outputs that must fall before any clock edge.
+  // The raw pin is left out, so no timed path runs from it to an output.
+  assign reset_early_n = sync_q[1];
 
 endmodule
