@@ -587,7 +587,7 @@ module xbs_tb;
     return n >= 4 && wait_send_cycle[n-1] - wait_send_cycle[n-2] == 8 && wait_send_cycle[n-2] - wait_send_cycle[n-3] == 8;
   endfunction
 
-  // grant_slot run: one cell on each watched port, its output closed until the cell's second send
+  // grant slots: one cell on each watched port, its output closed until the cell's second send
   logic [PORTS-1:0] grant_watch = '0;
   int grant_output [PORTS];
   int grant_serial [PORTS];
@@ -1169,6 +1169,7 @@ module xbs_tb;
 
   task automatic run_busy_output();
     int most;
+    grant_slots();
     latency_min = 1;
     latency_max = 6;
     backlog_cap = 8;
@@ -2118,7 +2119,7 @@ module xbs_tb;
     grant_cells(ports);
   endtask
 
-  task automatic run_grant_slot();
+  task automatic grant_slots();
     latency_min = 3;
     latency_max = 3;
     backlog_cap = 8;
@@ -2182,7 +2183,6 @@ module xbs_tb;
       "hotspot": watchdog_cycles = 12000;
       "entries": watchdog_cycles = 12000;
       "overtake": watchdog_cycles = 4000;
-      "grant_slot": watchdog_cycles = 4000;
       default: watchdog_cycles = 10000;
     endcase
 
@@ -2205,7 +2205,6 @@ module xbs_tb;
       "entries": run_entries();
       "reset_order": run_reset_order();
       "overtake": run_overtake();
-      "grant_slot": run_grant_slot();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
