@@ -179,7 +179,7 @@ The port budgets count from the mean clock arrival at the block's registers, not
 
 The partitions' registers come about 14 ps (SS) and 6 to 12 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 2.9 ps (SS) ahead of the partitions' and 3.9 ps (FF) after it in the base revision, and 2.8 ps and 2.6 ps ahead in the narrow one. Every partition copy of both revisions is within 10 ps of the band at both corners, the furthest 8.1 ps (base, SS).
 
-``axi_aclk`` is a clock output on the west edge at y = 286.764 um on M4. The block divides ``clk`` by two with a clock gate that passes every second rising edge, and forwards the gate's output to the pin, so ``axi_aclk`` runs at 525 MHz (1.904 ns) and is synchronous to ``clk``. The AXI4-Lite master must be clocked by ``axi_aclk`` as received at the pin, never by a copy of ``clk``, because every ``axi_`` port is timed against that pin. The master's own clock tree from the pin to its registers comes out of its 950 ps. ``axi_aclk`` stops only while both resets are asserted. In scan shift ``scan_en`` opens the divider's gate and ``axi_aclk`` follows ``clk``.
+``axi_aclk`` is a clock output on the west edge at y = 286.764 um on M4. The block divides ``clk`` by two with a clock gate that passes every second rising edge, and forwards the gate's output to the pin, so ``axi_aclk`` runs at 525 MHz (1.904 ns) and is synchronous to ``clk``. The AXI4-Lite master must be clocked by ``axi_aclk`` as received at the pin, never by a copy of ``clk``, because every ``axi_`` port is timed against that pin. The master's own clock tree from the pin to its registers comes out of its 950 ps. ``axi_aclk`` stops while both resets are asserted and can lose one edge when they meet (Interface, section "Both resets"). In scan shift ``scan_en`` opens the divider's gate and ``axi_aclk`` follows ``clk``.
 
 Resets
 ------
@@ -194,10 +194,10 @@ Both resets are active low, may be asserted asynchronously at any time and may b
      - after release
    * - ``rst_n``
      - ``clk``
-     - each port clears its VOQ memory in 64 cycles, and ``ing_cell_ready``, ``ing_enq_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay 0 until it ends
+     - the VOQ clear ends 72 cycles after release, and ``ing_cell_ready`` and ``ing_enq_ready`` stay 0 until then. ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay 0 until 90 or 91 cycles after release
    * - ``axi_aresetn``
      - ``axi_aclk``
-     - the AXI readies stay 0 for at least the first four ``axi_aclk`` edges
+     - the AXI readies and response valids fall asynchronously with the pin, and the readies stay 0 for at least the first four ``axi_aclk`` edges after release
 
 In mode ``func`` the wire from each reset pin to its synchronizer is bounded to 952 ps inside the block, and the reset pins have no hold check. The ingress buffer, the data crossbar and the egress reorder buffer must be reset together with ``rst_n``, because the cells in flight are lost. In scan test ``test_mode`` bypasses the synchronizers, and the tester drives both resets in step with ``clk``.
 

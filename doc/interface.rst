@@ -173,14 +173,14 @@ Ingress
 
 The ingress buffer holds the cells and announces each one with an enqueue strobe. An enqueue is taken in a cycle in which ``ing_enq_valid`` and ``ing_enq_ready`` are both 1, and adds one to the occupancy of VOQ ``ing_enq_voq``. ``ing_enq_ready`` is 1 in at most two cycles of each slot. It is 0 in a cycle whose VOQ memory phase is taken by a register access, and from reset until the VOQ memory has been cleared. An enqueue can be offered in every cycle. The ingress buffer must never let a VOQ hold more than 65,535 cells.
 
-Each slot the port takes at most one dequeue request. ``ing_deq_valid`` is 1 for one cycle with ``ing_deq_voq``. A request is issued only for a VOQ whose occupancy, counting every enqueue taken at least 8 cycles earlier and every earlier request, is above zero, and only when a staging cell is reserved for the answer.
+Each slot the port takes at most one dequeue request. ``ing_deq_valid`` is 1 for one cycle with ``ing_deq_voq``. A request is issued only for a VOQ whose occupancy, counting every enqueue taken at least 6 cycles earlier and every earlier request, is above zero, and only when a staging cell is reserved for the answer.
 
 The ingress buffer answers each request with the head cell of that VOQ, in request order, on the beat stream. The first beat is presented 1 to 6 cycles after the cycle in which ``ing_deq_valid`` was 1, and the four beats of a cell should follow on consecutive cycles. A beat is taken when ``ing_cell_valid`` and ``ing_cell_ready`` are both 1. ``ing_cell_ready`` is 1 while at least one requested beat is still to come and the port is out of reset. Gaps between beats are allowed and cost throughput only.
 
 The VOQ pick
 ~~~~~~~~~~~~
 
-The port picks the VOQ of its next dequeue from the VOQs with nonzero occupancy. It takes the highest class that has one, and within that class the first output at or after the class's round-robin pointer. The pointer then moves to the output after the one picked. Each port has four pointers, all 0 after reset.
+The port picks the VOQ of its next dequeue from the VOQs with nonzero occupancy. It takes the highest class that has one, and within that class the first output at or after the class's round-robin pointer. The pointer then moves to the output after the one picked. Each port has four pointers, all 0 after reset. A slot with no staging cell free for a request makes no pick, and no pointer moves.
 
 Send decision
 ~~~~~~~~~~~~~
@@ -189,7 +189,7 @@ Each port sends at most one cell in each slot, chosen in this order:
 
 1. Scheduled. The matcher granted this port an output for this slot and the port holds a nacked entry for that output that is not in flight. The oldest such entry is sent with ``res_req_sched`` = 1.
 2. Speculative retry. The oldest nacked entry that has not yet been resent speculatively since it was first sent is sent. An entry is resent speculatively at most once; after that it waits for a grant.
-3. New cell. The oldest complete cell in staging (the first requested) is sent, if an entry is free. It takes the lowest-numbered free entry.
+3. New cell. The oldest complete cell in staging (the first requested) is sent, if an entry is free. It takes the lowest-numbered free entry. A cell is complete for the send decision of slot ``n`` when its last beat was taken in ``c-4`` of slot ``n`` or earlier.
 
 An entry is sent at most once per two slots, because the outcome of slot ``n`` is known only when slot ``n+2`` is decided. "In flight" means sent in slot ``n-1``. Age is the order in which the entries were first sent. A grant that finds no eligible entry is not used, and the port then sends by rules 2 and 3. A scheduled send does not use up an entry's speculative resend.
 
@@ -273,7 +273,7 @@ Addresses are byte addresses. Only aligned 32-bit accesses are defined, and addr
      - 0
      - bits 15:0 nacks of cells of VOQ ``v`` of port ``p``, saturating at 65,535; a write clears it
 
-A write to a read-only register is ignored and answered OKAY. An access to an address in none of the rows above is answered DECERR (``0b11``) with read data 0. A register write is applied in one core cycle, so it is applied whole or not at all. The occupancy counts every enqueue taken and every dequeue request issued.
+A write to a read-only register is ignored and answered OKAY. An access to an address in none of the rows above is answered DECERR (``0b11``) with read data 0. Every other access, a write with no strobe bit set included, is answered OKAY, apart from the SLVERR of a core reset. A register write is applied in one core cycle, so it is applied whole or not at all. The occupancy counts every enqueue taken and every dequeue request issued.
 
 The interface takes one transfer at a time. A write is offered once both ``axi_awvalid`` and ``axi_wvalid`` are 1, and an idle interface takes an offered transfer at the second ``axi_aclk`` edge at which it is offered. When a read and a write are offered together, the kind that was not taken last goes first, so the two alternate for as long as both keep waiting. The AXI reset gives the next turn to the read, and a core reset leaves the turn as it was. A waiting transfer is therefore taken after at most two others, the one in progress when it was offered and one of the other kind. Each holds the interface until its response is accepted, and the next transfer is taken at the second ``axi_aclk`` edge after that.
 
@@ -298,7 +298,7 @@ Requests that meet
    * - Two updates of one VOQ memory word in a slot (dequeue, nack count, enqueue, enqueue, register access)
      - All are applied, in that order, and none reads a stale value.
    * - An enqueue and a dequeue request of one VOQ close together
-     - Both counted. An enqueue is seen by the pick at most 8 cycles after it is taken.
+     - Both counted. A request counts every enqueue taken at least 6 cycles before it and none taken later.
    * - A ``VOQ_NACKS`` write and a nack of the same VOQ in one slot
      - The nack is counted first and the write then clears the count.
    * - An ``ACK_COUNT`` or ``NACK_COUNT`` write and the slot's update in the same cycle
@@ -316,17 +316,19 @@ Core reset alone
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. Two more register stages after the synchronizer make its assertion synchronous too. The AXI ready outputs fall first, at the first ``axi_aclk`` edge after the synchronized request, which is at most two ``clk`` cycles after it. The switching logic enters reset four ``clk`` cycles after the synchronized request, so after the last AXI handshake that can still have been made, and every partition enters reset in the same cycle. From then on every ingress ready output is 0 and no dequeue request, crossbar beat, crossbar select or egress summary is valid. Cells in flight are lost, so the ingress buffer, the crossbar and the egress reorder buffer are reset with the block.
 
-After release each port clears its VOQ memory in 64 cycles. Until that ends, ``ing_cell_ready``, ``ing_enq_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay 0. A transfer that the AXI interface accepted before the core reset and had not answered completes with SLVERR (``0b10``) and read data 0, and a write that had not been applied is not applied. Register values return to their reset values.
+A transfer taken at or before the ``axi_aclk`` edge at which the readies fall, whose response is not yet valid at that edge, completes with SLVERR (``0b10``) and read data 0, whatever its register, and a write that had not been applied is not applied. This holds for a core reset of any length, one cycle included. Register values return to their reset values.
+
+After release each port clears its VOQ memory. The clear ends 72 cycles after ``rst_n`` is released, in every port at once, and ``ing_cell_ready`` and ``ing_enq_ready`` stay 0 until it ends. The AXI readies stay 0 until 90 or 91 cycles after release, depending on the phase of ``axi_aclk``.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-``axi_aresetn`` is asserted asynchronously and released through a two-flop synchronizer on ``axi_aclk`` with two more stages after it, so the AXI readies stay 0 for at least the first four ``axi_aclk`` edges after release. It returns the AXI interface to idle, abandons any transfer in progress without a response, and holds every AXI ready and response-valid output at 0 until released. Registers keep their values and switching goes on. A register read that was sent to a partition before the reset gets its answer later, and that answer is dropped, so it never answers a later read.
+``axi_aresetn`` is asserted asynchronously and released through a two-flop synchronizer on ``axi_aclk`` with two more stages after it. Its assertion takes ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` to 0 asynchronously, through the synchronizer's clear, so they are 0 from the second ``axi_aclk`` edge after assertion at the latest, whatever the length of the reset, whatever ``rst_n`` does, and also while ``axi_aclk`` is stopped. They stay 0 until the reset is released, and the readies for at least the first four ``axi_aclk`` edges after release. The reset returns the AXI interface to idle and abandons any transfer in progress without a response. Registers keep their values and switching goes on. A register read that was sent to a partition before the reset gets its answer later, and that answer is dropped, so it never answers a later read.
 
 Both resets
 ~~~~~~~~~~~
 
-The divider that makes ``axi_aclk`` is reset only while both resets are asserted, so either reset alone never stops ``axi_aclk``.
+The divider that makes ``axi_aclk`` is held while the synchronized requests of both resets on ``clk`` are asserted, so ``axi_aclk`` stops while both resets are asserted and never for one reset alone. It can also lose one edge, with one period stretched, when one reset is asserted less than two ``clk`` cycles after the other is released. A stretched period loses no transfer.
 
 In the first cycle after either reset ends, every port behaves as stated above. An AXI access offered in the first ``axi_aclk`` cycle after the AXI reset ends is taken once its ready is 1.
 

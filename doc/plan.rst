@@ -206,7 +206,7 @@ Cycles ``c2`` to ``c5`` of slot ``n`` belong to slot ``n`` on both retry SRAMs o
 Staging depth
 ~~~~~~~~~~~~~
 
-A dequeue request leaves the port in ``c0`` of slot ``n``, from the same send decision as the request of the cell whose staging cell it reuses. At the slowest ingress latency that the interface allows (6 cycles) the beats arrive in ``c6`` to ``c9``, and the last one is in the ingress port register in ``c10``. The send decision for slot ``n+3`` is formed in ``c10`` (``c-2`` of slot ``n+3``) and counts a cell whose last beat sits in the ingress port register as complete. The cell is therefore staged exactly in time for the decision three slots after its request, and each staging cell carries one cell every three slots.
+A dequeue request is on ``ing_deq_valid`` in ``c-1`` of slot ``n``, from the same send decision as the cell whose staging cell it reuses. At the slowest ingress latency that the interface allows (6 cycles) the beats arrive in ``c5`` to ``c8``, and the send decision of slot ``n+3``, on the pins in ``c11`` (``c-1`` of slot ``n+3``), counts the cell as complete. The cell is therefore staged exactly in time for the decision three slots after its request, and each staging cell carries one cell every three slots.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ A dequeue request leaves the port in ``c0`` of slot ``n``, from the same send de
      - 1
      - 32
 
-``STAGING_CELLS`` is 3. At the fastest latency of 1 cycle, beat ``b`` of the answer arrives in ``c1+b`` and is written into staging at the end of ``c2+b``. That is the edge at which the departing cell's beat ``b`` is loaded into its beat port register, so the staging cell is reused without a spare cycle and must never be written earlier.
+``STAGING_CELLS`` is 3. At the fastest latency of 1 cycle, beat ``b`` of the answer arrives in ``c0+b`` and is written into staging at the end of ``c1+b``. That is the edge at which the departing cell's beat ``b`` is read from staging, so the staging cell is reused without a spare cycle and must never be written earlier.
 
 Units
 -----
@@ -245,19 +245,19 @@ Collision resolver
    For each output a request that uses the grant of the matcher wins. Otherwise a speculative resend beats a new cell, and within the winning group the first port at or after the output's round-robin pointer wins. The pointer moves past a speculative winner. Without the priority of resends, two ports that send to one output in each slot could lock a resent cell out, because its resend would always fall in the slot in which the pointer favours the other port. An output whose ``xbar_out_ready`` was 0 takes no cell and all its requests are nacked.
 
 Lookahead matcher
-   A port requests output ``j`` from the first nack of an entry for ``j`` until that entry's ack, so the request stays visible while a resend is in flight. The 32 request bits of a port arrive eight per cycle over a slot. One grant and accept iteration per slot, with its round-robin pointers moved on accept, yields the grants two slots ahead.
+   A port requests output ``j`` from the first nack of an entry for ``j`` until that entry's ack, so the request stays visible while a resend is in flight. The 32 request bits of a port arrive eight per cycle over a slot, all four bytes from one copy of the tracker's requests taken in ``c-1``, because the answers of the previous slot reach the tracker while the later bytes are sent. One grant and accept iteration per slot, with its round-robin pointers moved on accept, yields the grants two slots ahead.
 
 Register block
-   The AXI4-Lite state machine runs on ``axi_clk`` and the registers on ``clk``. VOQ counts are read from the partitions over the registered ``cfg_`` bus, one request at a time.
+   The AXI4-Lite state machine runs on ``axi_clk`` and the registers on ``clk``. VOQ counts are read from the partitions over the registered ``cfg_`` bus, one request at a time. The register block starts no command until the partitions have cleared their VOQ memory, since a partition in reset or clearing ignores requests and the answer would never come.
 
 Resets
 ------
 
 Each reset input is asserted asynchronously and released through a two-flop synchronizer (``xbs_reset_sync``) in its clock domain. Two ordinary register stages follow each synchronizer. Every other flop has a synchronous reset, and an asynchronous assertion reaching it directly could fall inside its setup window, so some bits of a register being written would take the write and others the reset. With the two stages both assertion and release are synchronous, and a register write is applied whole or not at all. In ``test_mode`` the synchronizers are bypassed.
 
-A core reset is taken first to the AXI interface, which registers it on ``axi_clk`` and drops ``axi_awready``, ``axi_wready`` and ``axi_arready`` at the next ``axi_aclk`` edge. Four ``clk`` cycles later the switching logic of the top and of all partitions enters reset in the same cycle. The delay is counted from the ``axi_aclk`` edge at which the readies fall, in whichever phase of the divider that edge lies, and the registers that carry ``rst_n`` to the partitions are part of it, with the same depth to each copy and to the switching logic of the top. A handshake can still complete at the edge at which the readies fall. The four cycles let that transfer reach the register block while it is out of reset, so it is applied or answered with SLVERR, and no handshake completes while the core is in reset.
+A core reset is taken first to the AXI interface, which registers it on ``axi_clk`` and drops ``axi_awready``, ``axi_wready`` and ``axi_arready`` at the next ``axi_aclk`` edge. Four ``clk`` cycles later the switching logic of the top and of all partitions enters reset in the same cycle. The delay is counted from the ``axi_aclk`` edge at which the readies fall, in whichever phase of the divider that edge lies, and the registers that carry ``rst_n`` to the partitions are part of it, with the same depth to each copy and to the switching logic of the top. A handshake can still complete at the edge at which the readies fall. The interface answers that transfer with SLVERR at once and sends it nowhere, because after a core reset of one cycle the request may be gone again at the next edge. A transfer taken earlier is answered SLVERR at that edge unless its response is already valid, and no handshake completes while the core is in reset.
 
-An AXI reset alone runs through its own synchronizer on ``axi_clk`` and its two stages. It returns the interface state machine to idle and toggles the tag of the ``cfg_`` bus, so a late answer to an abandoned read is dropped. Register values and switching are untouched. The divider's phase flop is reset only while both resets are asserted, so a reset of one domain alone does not stop ``axi_aclk``. The visible behaviour of each reset is given in the Interface of rasalhague-xbs, section "Resets".
+An AXI reset alone runs through its own synchronizer on ``axi_clk`` and its two stages. It returns the interface state machine to idle and toggles the tag of the ``cfg_`` bus, so a late answer to an abandoned read is dropped. Register values and switching are untouched. The readies and response valids are gated by the synchronizer's own output as well as by the last stage. The pin clears that output at once, so they fall before any ``axi_aclk`` edge, even while the divider is stopped, and stay 0 until the state machine has been reset after the clock runs again. The divider's phase flop is reset only while the synchronized requests of both resets on ``clk`` are asserted, so a reset of one domain alone does not stop ``axi_aclk``. The visible behaviour of each reset is given in the Interface of rasalhague-xbs, section "Resets".
 
 Floorplan
 ---------
@@ -422,6 +422,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``da0e830``, the last commit that changed ``rtl/``, with ``RETRY_ENTRIES`` = 13, ``STAGING_CELLS`` = 3 and ``SEQ_BITS`` = 6. The first whole sign-off runs asked for no RTL change: every group that reads the RTL or its netlists (design, rtl, equiv, structure, crossings, bench, gatesim, coverage, mutants) passed on the partition. The outline that the locked limits hold as a goal on ``die_area_um2`` from here on is 784 x 299 um (234,416 um2) in the base revision and 744 x 299 um (222,456 um2) in the narrow one, whose width is 94.9% of the base width, with the partition at 85 x 247.68 um. A later RTL change needs a reason from a report, a review or a failing test.
+
+The RTL changed once after freeze, at commits ``a7eacb8`` and ``2afb90a``, for four faults that top-level bench runs showed: AXI response valids that an AXI reset left on the pins, a register block that sent requests to partitions in reset or clearing and then waited for ever, a transfer taken as a one-cycle core reset came that reached the register block, and matcher request bytes of one slot built from two states of the tracker. The repair adds 13 flops to each port and a few gates to the top, and both revisions were laid out again from its netlist.
 
 Outline change
 --------------
