@@ -58,7 +58,9 @@
       "+test=axi_reset",
       "+test=registers",
       "+test=reset_order",
-      "+test=entries"
+      "+test=entries",
+      "+test=axi_reset_hold",
+      "+test=core_reset_pulse"
     ]
   },
   "spec": "doc/interface.rst",

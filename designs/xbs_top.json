@@ -45,7 +45,9 @@
       "+test=axi_reset",
       "+test=registers",
       "+test=entries",
-      "+test=overtake"
+      "+test=overtake",
+      "+test=axi_reset_hold",
+      "+test=core_reset_pulse"
     ]
   },
   "spec": "doc/interface.rst",

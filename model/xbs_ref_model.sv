@@ -949,7 +949,13 @@ module xbs_ref_model
           if (first_reset || cycle >= cut_cycle + 2 + 4) begin
             check_quiet("before the VOQ sweep ended");
           end
-          check_axi_ready_low("before the VOQ sweep ended");
+          // a short reset can end before the readies fall
+          if (!first_reset && cut_axi_cycle < 0 && axi_edge && cycle > cut_cycle + 2) begin
+            cut_axi_cycle = cycle;
+          end
+          if (first_reset || cut_axi_cycle >= 0) begin
+            check_axi_ready_low("before the VOQ sweep ended");
+          end
           if (cycle > release_cycle + SWEEP_CYCLES + SWEEP_MARGIN) begin
             bench_fail($sformatf("cycle %0d: no enqueue ready %0d cycles after the core reset was released", cycle, cycle - release_cycle));
             release_cycle = cycle;

@@ -9,7 +9,7 @@ BENCH_SOURCES := model/xbs_ref_model.sv tb/xbs_tb.sv
 # one word per run, plusargs joined by commas
 BENCH_RUNS := test=workload test=fast_ingress test=uniform,seed=1 test=hotspot test=busy_output \
               test=exhaust test=backpressure test=core_reset test=axi_reset test=registers test=reset_order \
-              test=entries test=overtake
+              test=entries test=overtake test=axi_reset_hold test=core_reset_pulse
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vxbs_tb
 

@@ -241,6 +241,7 @@ module xbs_tb;
   logic [PORTS-1:0][CLASS_BITS-1:0] seen_egr_class;
   logic [PORTS-1:0] seen_egr_resend;
   logic [PORTS-1:0][SEQ_BITS-1:0] seen_egr_seq;
+  logic seen_aresetn;
 
   always @(negedge clk) begin
     seen_cell_ready = ing_cell_ready;
@@ -262,6 +263,7 @@ module xbs_tb;
     seen_egr_class = egr_class;
     seen_egr_resend = egr_resend;
     seen_egr_seq = egr_seq;
+    seen_aresetn = axi_aresetn;
   end
 
   // AXI master state
@@ -291,6 +293,46 @@ module xbs_tb;
   longint core_cut_axi_edge = -1;
   int slverr_reads = 0;
   int slverr_writes = 0;
+
+  // reset rules at the AXI pins, checked in the reset runs
+  localparam int CLEAR_CYCLES = 72;
+  localparam int READY_CYCLES = 90;
+
+  bit reset_rules = 0;
+  longint axi_assert_cycle = 0;
+  int edges_asserted = 0;
+  int edges_released = -1;
+  longint core_release_cycle = -1;
+  longint pin_fail_cycle = -2;
+  longint ready_rise_cycle = -1;
+  bit read_cut = 0;
+  bit write_cut = 0;
+
+  // the AXI reset is the master's too, so it drops its valids and open transfers even when no
+  // axi_aclk edge falls inside a short pulse
+  always @(negedge axi_aresetn) begin
+    axi_arvalid = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_reset_edges = 0;
+    axi_assert_cycle = cycle;
+    edges_asserted = 0;
+    edges_released = -1;
+    read_open = 0;
+    write_address_taken = 0;
+    write_data_taken = 0;
+    read_taken_last = 0;
+    read_cut = 0;
+    write_cut = 0;
+  end
+
+  always @(posedge axi_aresetn) begin
+    edges_released = 0;
+  end
+
+  always @(posedge rst_n) begin
+    core_release_cycle = cycle;
+  end
 
   function automatic void bench_report();
     /*verilator unroll_disable*/
@@ -595,8 +637,12 @@ module xbs_tb;
     hs_r = seen_rvalid === 1'b1 && axi_rready;
     hs_b = seen_bvalid === 1'b1 && axi_bready;
     last_axi_edge = cycle;
-    if (rst_n === 1'b0 && core_cut_time_cycle >= 0 && core_cut_axi_edge < 0 && cycle > core_cut_time_cycle + 2) begin
+    reset_rules_edge();
+    // a transfer open at the edge at which the readies fall, with no response valid yet, ends in SLVERR
+    if (core_cut_time_cycle >= 0 && core_cut_axi_edge < 0 && cycle > core_cut_time_cycle + 2) begin
       core_cut_axi_edge = cycle;
+      read_cut = axi_aresetn && (read_open || hs_ar) && seen_rvalid !== 1'b1;
+      write_cut = axi_aresetn && (write_address_taken || hs_aw) && seen_bvalid !== 1'b1;
     end
 
     if (!axi_aresetn) begin
@@ -668,6 +714,11 @@ module xbs_tb;
       if (seen_rresp == RESP_SLVERR && seen_rdata !== '0) begin
         bench_fail($sformatf("cycle %0d: SLVERR read with data %h", cycle, seen_rdata));
       end
+      if (reset_rules && read_cut && (seen_rresp !== RESP_SLVERR || seen_rdata !== '0)) begin
+        bench_fail($sformatf("cycle %0d: read open when the readies fell at cycle %0d answered %h %b, expected SLVERR with data 0",
+                             cycle, core_cut_axi_edge, seen_rdata, seen_rresp));
+      end
+      read_cut = 0;
       read_open = 0;
       got_rdata = seen_rdata;
       got_rresp = seen_rresp;
@@ -677,6 +728,11 @@ module xbs_tb;
       if (!write_address_taken || !write_data_taken || edge_aw == cycle || edge_w == cycle) begin
         bench_fail($sformatf("cycle %0d: write response without a taken write", cycle));
       end
+      if (reset_rules && write_cut && seen_bresp !== RESP_SLVERR) begin
+        bench_fail($sformatf("cycle %0d: write open when the readies fell at cycle %0d answered %b, expected SLVERR",
+                             cycle, core_cut_axi_edge, seen_bresp));
+      end
+      write_cut = 0;
       write_address_taken = 0;
       write_data_taken = 0;
       got_bresp = seen_bresp;
@@ -700,6 +756,71 @@ module xbs_tb;
     end
   endfunction
 
+  // AXI reset rules at an axi_aclk edge, on the values sampled in the cycle before it
+  function automatic void reset_rules_edge();
+    bit ready;
+    bit valid;
+    edges_asserted++;
+    if (edges_released >= 0) begin
+      edges_released++;
+    end
+    if (!reset_rules) begin
+      return;
+    end
+    ready = seen_awready !== 1'b0 || seen_wready !== 1'b0 || seen_arready !== 1'b0;
+    valid = seen_bvalid !== 1'b0 || seen_rvalid !== 1'b0;
+    if (seen_aresetn !== 1'b1) begin
+      if (edges_asserted >= 2 && (ready || valid)) begin
+        bench_fail($sformatf("cycle %0d: AXI ready %b%b%b, response valid %b%b at edge %0d of the AXI reset", cycle,
+                             seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid, edges_asserted));
+      end
+      return;
+    end
+    if (edges_released >= 1 && edges_released <= AXI_RELEASE_EDGES && ready) begin
+      bench_fail($sformatf("cycle %0d: AXI ready %b%b%b at edge %0d after the AXI reset was released", cycle,
+                           seen_awready, seen_wready, seen_arready, edges_released));
+    end
+    if (seen_rvalid !== 1'b0 && !read_open) begin
+      bench_fail($sformatf("cycle %0d: read response valid with no read open (data %h resp %b)", cycle, seen_rdata, seen_rresp));
+    end
+    if (seen_bvalid !== 1'b0 && !(write_address_taken && write_data_taken)) begin
+      bench_fail($sformatf("cycle %0d: write response valid with no write taken (resp %b)", cycle, seen_bresp));
+    end
+  endfunction
+
+  // the same pins in every clk cycle, since both resets together stop axi_aclk; a run of failing
+  // cycles is reported once
+  function automatic void reset_rules_cycle();
+    longint sample;
+    bit ready;
+    bit valid;
+    bit axi_held;
+    bit core_held;
+    if (!reset_rules) begin
+      return;
+    end
+    sample = cycle - 1;
+    ready = seen_awready !== 1'b0 || seen_wready !== 1'b0 || seen_arready !== 1'b0;
+    valid = seen_bvalid !== 1'b0 || seen_rvalid !== 1'b0;
+    if (ready && ready_rise_cycle < 0 && core_cut_axi_edge >= 0 && sample >= core_cut_axi_edge
+        && core_release_cycle >= core_cut_time_cycle) begin
+      ready_rise_cycle = sample;
+    end
+    axi_held = seen_aresetn !== 1'b1 && sample >= axi_assert_cycle + 3 && (ready || valid);
+    core_held = ready && core_cut_axi_edge >= 0 && sample >= core_cut_axi_edge
+                && (core_release_cycle < core_cut_time_cycle || sample < core_release_cycle + longint'(READY_CYCLES));
+    if (axi_held || core_held) begin
+      if (sample != pin_fail_cycle + 1) begin
+        bench_fail($sformatf("cycle %0d: AXI ready %b%b%b, response valid %b%b %s", sample, seen_awready, seen_wready, seen_arready,
+                             seen_bvalid, seen_rvalid,
+                             axi_held ? $sformatf("while the AXI reset asserted in cycle %0d is held", axi_assert_cycle)
+                             : core_release_cycle < core_cut_time_cycle ? $sformatf("while the core reset of cycle %0d is held", core_cut_time_cycle)
+                             : $sformatf("after the core reset of cycle %0d, released in cycle %0d", core_cut_time_cycle, core_release_cycle)));
+      end
+      pin_fail_cycle = sample;
+    end
+  endfunction
+
   // every cycle, a quarter period after the rising edge
   always @(posedge clk) begin
     #(quarter_ns);
@@ -708,6 +829,7 @@ module xbs_tb;
       axi_edge();
     end
     check_axi_clock();
+    reset_rules_cycle();
     drive_ingress();
     drive_ready();
     if (overtake_on) begin
@@ -1978,6 +2100,452 @@ module xbs_tb;
     overtake_on = 0;
   endtask
 
+  // reset runs
+  localparam int RELEASE_AXI_FIRST = 0;
+  localparam int RELEASE_CORE_FIRST = 1;
+  localparam int RELEASE_TOGETHER = 2;
+  localparam int RELEASE_GAP = 10;
+  localparam int QUIET_OUTPUT = 9;
+
+  // register counts start again from 0 after a core reset
+  function automatic void counts_cleared();
+    ack_base = '0;
+    nack_count_base = '0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int v = 0; v < VOQS; v++) begin
+        nack_base[p][v] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void core_assert();
+    rst_n = 1'b0;
+    core_cut_time_cycle = cycle;
+    core_cut_axi_edge = -1;
+    ready_rise_cycle = -1;
+    clear_ingress();
+    counts_cleared();
+  endfunction
+
+  // resets move 3/8 of a period after a clk edge, after the bench's drive point and before the
+  // mid-cycle sample, so that no reset change races the handshake bookkeeping
+  task automatic reset_point();
+    @(posedge clk);
+    #(quarter_ns * 1.5);
+  endtask
+
+  // phase 0 is the cycle that an axi_aclk edge starts, phase 1 the cycle after it
+  task automatic reset_phase(input bit phase);
+    @(axi_tick);
+    if (phase) begin
+      reset_point();
+    end else begin
+      #(quarter_ns * 0.5);
+    end
+  endtask
+
+  function automatic void offer(input bit write, input logic [15:0] address);
+    if (write) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = address;
+      axi_wvalid = 1'b1;
+      axi_wdata = '1;
+      axi_wstrb = 4'hf;
+    end else begin
+      axi_arvalid = 1'b1;
+      axi_araddr = address;
+    end
+  endfunction
+
+  task automatic wait_taken(input string what, input int limit);
+    int count;
+    count = 0;
+    while ((axi_arvalid || axi_awvalid || axi_wvalid) && count < limit) begin
+      @(axi_tick);
+      count++;
+      if (hs_ar) begin
+        axi_arvalid = 1'b0;
+      end
+      if (hs_aw) begin
+        axi_awvalid = 1'b0;
+      end
+      if (hs_w) begin
+        axi_wvalid = 1'b0;
+      end
+    end
+    if (axi_arvalid || axi_awvalid || axi_wvalid) begin
+      bench_fail($sformatf("cycle %0d: %s not taken within %0d axi_aclk edges", cycle, what, limit));
+    end
+  endtask
+
+  function automatic bit transfer_open();
+    return read_open || write_address_taken || write_data_taken || axi_arvalid || axi_awvalid || axi_wvalid;
+  endfunction
+
+  task automatic core_hold(input int hold);
+    reset_point();
+    core_assert();
+    repeat (hold) @(posedge clk);
+    #(quarter_ns * 1.5);
+    rst_n = 1'b1;
+    while (u_model.mode != MODE_RUN) @(posedge clk);
+  endtask
+
+  // a transfer that a failed check left open is ended by a core reset, so that the cases after it
+  // still run when the simulator's error limit is raised
+  task automatic unstick();
+    int count;
+    if (!transfer_open()) begin
+      return;
+    end
+    $display("cycle %0d: transfer left open, ended by a core reset", cycle);
+    core_hold(24);
+    count = 0;
+    while (transfer_open() && count < 200) begin
+      @(axi_tick);
+      count++;
+      if (hs_ar) begin
+        axi_arvalid = 1'b0;
+      end
+      if (hs_aw) begin
+        axi_awvalid = 1'b0;
+      end
+      if (hs_w) begin
+        axi_wvalid = 1'b0;
+      end
+    end
+    if (transfer_open()) begin
+      bench_fail($sformatf("cycle %0d: transfer still open after a core reset", cycle));
+    end
+  endtask
+
+  // a VOQ with nacks to read back, from a random start
+  function automatic void pick_voq(output int port, output int voq);
+    int start;
+    start = int'($urandom_range(PORTS * VOQS - 1));
+    port = start / VOQS;
+    voq = start % VOQS;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < PORTS * VOQS; k++) begin
+      int i;
+      i = (start + k) % (PORTS * VOQS);
+      if (u_model.voq_nacks[i / VOQS][i % VOQS] != nack_base[i / VOQS][i % VOQS]) begin
+        port = i / VOQS;
+        voq = i % VOQS;
+        return;
+      end
+    end
+  endfunction
+
+  // every later access answered, local and VOQ registers
+  task automatic later_accesses(input int port, input int voq, input string when);
+    expect_read(ADDR_ID, ID_VALUE, '1, RESP_OKAY, {"XBS_ID ", when});
+    unstick();
+    expect_read(voq_address(port, voq, 0), u_model.occupancy[port][voq], 32'h0000_ffff, RESP_OKAY,
+                $sformatf("VOQ_OCCUPANCY[%0d][%0d] %s", port, voq, when));
+    unstick();
+    expect_read(voq_address(port, voq, 1), u_model.voq_nacks[port][voq] - nack_base[port][voq], 32'h0000_ffff, RESP_OKAY,
+                $sformatf("VOQ_NACKS[%0d][%0d] %s", port, voq, when));
+    unstick();
+    expect_write(voq_address(port, voq, 1), 32'h0, 4'hf, RESP_OKAY, $sformatf("VOQ_NACKS[%0d][%0d] %s", port, voq, when));
+    nack_base[port][voq] = u_model.voq_nacks[port][voq];
+    unstick();
+  endtask
+
+  // a register read offered while the core clears is taken once the readies rise
+  task automatic read_after_clear(input logic [15:0] address, input logic [31:0] expected, input string what);
+    longint clear_end;
+    longint ready_edge;
+    offer(0, address);
+    wait_taken(what, 200);
+    ready_edge = edge_ar;
+    wait_edges_for({what, " response"}, SEEN_R, 100);
+    if (!hs_r) begin
+      return;
+    end
+    if (got_rresp !== RESP_OKAY || got_rdata !== expected) begin
+      bench_fail($sformatf("%s after the clear: data %h resp %b, expected %h", what, got_rdata, got_rresp, expected));
+    end
+    clear_end = u_model.run_start_cycle;
+    $display("cycle %0d: core reset released at cycle %0d, clear ended at cycle %0d (+%0d), ready from cycle %0d (+%0d), %s taken at cycle %0d (+%0d)",
+             cycle, core_release_cycle, clear_end, clear_end - core_release_cycle, ready_rise_cycle, ready_rise_cycle - core_release_cycle,
+             what, ready_edge, ready_edge - core_release_cycle);
+    if (clear_end - core_release_cycle != longint'(CLEAR_CYCLES)) begin
+      bench_fail($sformatf("cycle %0d: clear ended %0d cycles after the core reset was released, expected %0d",
+                           cycle, clear_end - core_release_cycle, CLEAR_CYCLES));
+    end
+    if (ready_rise_cycle < core_release_cycle + longint'(READY_CYCLES) || ready_rise_cycle > core_release_cycle + longint'(READY_CYCLES + 1)) begin
+      bench_fail($sformatf("cycle %0d: AXI ready rose for %s offered in the clear at cycle %0d, %0d cycles after the core reset was released, expected %0d or %0d",
+                           cycle, what, ready_rise_cycle, ready_rise_cycle - core_release_cycle, READY_CYCLES, READY_CYCLES + 1));
+    end
+  endtask
+
+  // stale power-up values of the AXI interface's plain registers; the synchronizer flops take the
+  // pin's reset at once, but the two stages behind them keep their value until axi_aclk runs
+  function automatic void stale_axi_state(input bit busy, input logic [15:0] address);
+    dut.u_axi_sync.stage_q = '1;
+    dut.u_axi_slave.core_open = 1'b1;
+    dut.u_axi_slave.ar_offer = 1'b1;
+    dut.u_axi_slave.aw_offer = 1'b1;
+    dut.u_axi_slave.w_offer = 1'b1;
+    dut.u_axi_slave.b_pending = 1'b1;
+    dut.u_axi_slave.r_pending = 1'b1;
+    dut.u_axi_slave.cmd_valid = 1'b1;
+    dut.u_axi_slave.cmd_write = !busy;
+    dut.u_axi_slave.cmd_strobe = !busy;
+    dut.u_axi_slave.cmd_addr = address[15:2];
+    if (busy) begin
+      dut.u_axi_slave.state = dut.u_axi_slave.BUSY;
+    end else begin
+      dut.u_axi_slave.state = dut.u_axi_slave.WRITE_RESP;
+    end
+  endfunction
+
+  // both resets from time 0 over stale AXI state, released in either order
+  task automatic power_up(input bit axi_first);
+    int port;
+    int voq;
+    int axi_delay;
+    longint core_released;
+    longint axi_released;
+    port = int'($urandom_range(PORTS - 1));
+    voq = int'($urandom_range(VOQS - 1));
+    reset_rules = 1'b1;
+    core_cut_time_cycle = 0;
+    core_cut_axi_edge = 0;
+    stale_axi_state(!axi_first, voq_address(port, voq, axi_first ? 1 : 0));
+    while (cycle < 16) @(posedge clk);
+    #(quarter_ns * 1.5);
+    if (axi_first) begin
+      axi_aresetn = 1'b1;
+      axi_released = cycle;
+      while (cycle < 64) @(posedge clk);
+      #(quarter_ns * 1.5);
+      rst_n = 1'b1;
+      core_released = cycle;
+    end else begin
+      axi_delay = 24 + int'($urandom_range(19));
+      rst_n = 1'b1;
+      core_released = cycle;
+      while (cycle < core_released + longint'(axi_delay)) @(posedge clk);
+      #(quarter_ns * 1.5);
+      axi_aresetn = 1'b1;
+      axi_released = cycle;
+    end
+    axi_judge = 1'b1;
+    $display("cycle %0d: power-up with stale AXI state, rst_n released at cycle %0d, axi_aresetn at cycle %0d",
+             cycle, core_released, axi_released);
+
+    // a VOQ read through the clear, then VOQ accesses after an AXI reset
+    read_after_clear(voq_address(port, voq, 0), u_model.occupancy[port][voq], $sformatf("VOQ_OCCUPANCY[%0d][%0d]", port, voq));
+    axi_reset_pulse(AXI_RELEASE_EDGES);
+    expect_write(voq_address(port, voq, 1), 32'h0, 4'hf, RESP_OKAY, "VOQ_NACKS after the power-up and an AXI reset");
+    unstick();
+    later_accesses(port, voq, "after the power-up");
+  endtask
+
+  // a NACK_COUNT write or an XBS_CONFIG read, answered, its response left waiting
+  task automatic leave_response(input bit write);
+    int count;
+    axi_bready = !write;
+    axi_rready = write;
+    @(axi_tick);
+    offer(write, write ? ADDR_NACK_COUNT : ADDR_CONFIG);
+    wait_taken(write ? "NACK_COUNT write" : "XBS_CONFIG read", 16);
+    if (write) begin
+      nack_count_base = u_model.nack_count;
+    end
+    count = 0;
+    while ((write ? seen_bvalid : seen_rvalid) !== 1'b1 && count < 16) begin
+      @(axi_tick);
+      count++;
+    end
+    if ((write ? seen_bvalid : seen_rvalid) !== 1'b1) begin
+      bench_fail($sformatf("cycle %0d: no %s response waiting", cycle, write ? "write" : "read"));
+    end
+  endtask
+
+  // an AXI reset while a response waits; the master raises bready and rready with its own release
+  task automatic axi_reset_waiting(input bit write, input int hold, input bit phase);
+    int port;
+    int voq;
+    longint asserted;
+    pick_voq(port, voq);
+    leave_response(write);
+    reset_phase(phase);
+    axi_aresetn = 1'b0;
+    asserted = cycle;
+    repeat (hold) @(posedge clk);
+    #(quarter_ns * 1.5);
+    axi_aresetn = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    later_accesses(port, voq, $sformatf("after an AXI reset of %0d cycles", hold));
+    $display("cycle %0d: AXI reset of %0d cycles from cycle %0d (phase %0d) over a waiting %s response, later accesses answered",
+             cycle, hold, asserted, phase, write ? "write" : "read");
+  endtask
+
+  // both resets while a response waits, released in the given order
+  task automatic both_resets_waiting(input bit write, input int hold, input int order, input bit phase);
+    int port;
+    int voq;
+    longint asserted;
+    string order_name;
+    pick_voq(port, voq);
+    leave_response(write);
+    reset_phase(phase);
+    axi_aresetn = 1'b0;
+    core_assert();
+    asserted = cycle;
+    repeat (hold) @(posedge clk);
+    #(quarter_ns * 1.5);
+    if (order != RELEASE_CORE_FIRST) begin
+      axi_aresetn = 1'b1;
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+    end
+    if (order != RELEASE_AXI_FIRST) begin
+      rst_n = 1'b1;
+    end
+    if (order != RELEASE_TOGETHER) begin
+      repeat (RELEASE_GAP) @(posedge clk);
+      #(quarter_ns * 1.5);
+      axi_aresetn = 1'b1;
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      rst_n = 1'b1;
+    end
+    order_name = order == RELEASE_AXI_FIRST ? "axi_aresetn first" : order == RELEASE_CORE_FIRST ? "rst_n first" : "together";
+    $display("cycle %0d: both resets from cycle %0d (phase %0d) for %0d cycles over a waiting %s response, released %s",
+             cycle, asserted, phase, hold, write ? "write" : "read", order_name);
+    read_after_clear(ADDR_ID, ID_VALUE, "XBS_ID");
+    unstick();
+    later_accesses(port, voq, $sformatf("after both resets released %s", order_name));
+  endtask
+
+  task automatic run_axi_reset_hold();
+    // counts and nacks to read back
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    traffic_all(TRAFFIC_UNIFORM, 20);
+    spend(2000);
+    drain(4000);
+
+    /*verilator unroll_disable*/
+    for (int hold = 10; hold <= 17; hold++) begin
+      axi_reset_waiting(hold % 2 == 0, hold, (hold / 2) % 2 == 1);
+    end
+    /*verilator unroll_disable*/
+    for (int hold = 1; hold <= 3; hold++) begin
+      axi_reset_waiting(hold % 2 == 0, hold, 0);
+      axi_reset_waiting(hold % 2 == 1, hold, 1);
+    end
+    expect_read(ADDR_NACK_COUNT, u_model.nack_count - nack_count_base, '1, RESP_OKAY, "NACK_COUNT after the AXI resets");
+    expect_read(ADDR_ACK_COUNT, u_model.ack_count - ack_base, '1, RESP_OKAY, "ACK_COUNT after the AXI resets");
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++) begin
+      both_resets_waiting(k % 2 == 1, k < 3 ? 12 : 30, k % 3, (k / 2) % 2 == 1);
+    end
+
+    traffic_all(TRAFFIC_UNIFORM, 20);
+    spend(2000);
+  endtask
+
+  // a register access first offered in cycle a, with rst_n low from cycle a for hold cycles; the
+  // transfer is taken at the edge at which the readies fall and ends in SLVERR with data 0
+  task automatic core_pulse(input bit write, input logic [15:0] address, input string name, input int hold, input bit phase);
+    int port;
+    int voq;
+    longint taken;
+    logic [1:0] resp;
+    string pulse;
+    string answer;
+    port = int'($urandom_range(PORTS - 1));
+    voq = QUIET_OUTPUT * CLASSES + int'($urandom_range(CLASSES - 1));
+    pulse = $sformatf("a core reset of %0d cycles (phase %0d)", hold, phase);
+    @(axi_tick);
+    if (phase) begin
+      @(posedge clk);
+      #(quarter_ns);
+    end
+    offer(write, address);
+    #(quarter_ns * 0.5);
+    core_assert();
+    fork
+      begin
+        #(period_ns * (real'(hold) - 0.5));
+        rst_n = 1'b1;
+      end
+    join_none
+
+    wait_taken(name, 8);
+    taken = write ? edge_aw : edge_ar;
+    if (taken != core_cut_axi_edge) begin
+      bench_fail($sformatf("cycle %0d: %s in %s taken at cycle %0d, not at the edge at which the readies fell (%0d)",
+                           cycle, name, pulse, taken, core_cut_axi_edge));
+    end
+    wait_edges_for({name, " response"}, write ? SEEN_B : SEEN_R, 100);
+    answer = "not answered";
+    if (handshake(write ? SEEN_B : SEEN_R)) begin
+      resp = write ? got_bresp : got_rresp;
+      answer = $sformatf("answered %b", resp);
+      if (resp !== RESP_SLVERR || (!write && got_rdata !== '0)) begin
+        bench_fail($sformatf("cycle %0d: %s in %s answered %h %b, expected SLVERR with data 0", cycle, name, pulse,
+                             write ? 32'h0 : got_rdata, resp));
+      end
+    end
+    $display("cycle %0d: %s in %s from cycle %0d taken at cycle %0d, readies fell at cycle %0d, %s", cycle, name, pulse,
+             core_cut_time_cycle, taken, core_cut_axi_edge, answer);
+
+    // an AXI reset in the clear, then VOQ accesses again
+    while (rst_n !== 1'b1) @(posedge clk);
+    axi_reset_pulse(AXI_RELEASE_EDGES);
+    read_after_clear(voq_address(port, voq, 0), u_model.occupancy[port][voq], $sformatf("VOQ_OCCUPANCY[%0d][%0d]", port, voq));
+    unstick();
+    later_accesses(port, voq, {"after ", pulse});
+    cycles(40);
+  endtask
+
+  task automatic run_core_reset_pulse();
+    logic [15:0] voq_reads [3];
+    logic [15:0] voq_writes [3];
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      voq_reads[k] = voq_address(int'($urandom_range(PORTS - 1)), int'($urandom_range(VOQS - 1)), 0);
+      voq_writes[k] = voq_address(int'($urandom_range(PORTS - 1)), int'($urandom_range(VOQS - 1)), 1);
+    end
+    latency_min = 1;
+    latency_max = 6;
+    backlog_cap = 8;
+    excluded_outputs[QUIET_OUTPUT] = 1'b1;
+    traffic_all(TRAFFIC_UNIFORM, 1000000);
+    cycles(100);
+
+    // one-cycle pulses over each kind of register, in both phases
+    core_pulse(0, voq_reads[0], "VOQ_OCCUPANCY read", 1, 0);
+    core_pulse(0, voq_reads[1], "VOQ_OCCUPANCY read", 1, 1);
+    core_pulse(1, voq_writes[0], "VOQ_NACKS write", 1, 0);
+    core_pulse(1, voq_writes[1], "VOQ_NACKS write", 1, 1);
+    core_pulse(0, ADDR_ID, "XBS_ID read", 1, 0);
+    core_pulse(0, ADDR_ACK_COUNT, "ACK_COUNT read", 1, 1);
+    core_pulse(0, ADDR_NACK_COUNT, "NACK_COUNT read", 1, 0);
+    core_pulse(1, ADDR_NACK_COUNT, "NACK_COUNT write", 1, 1);
+
+    // longer pulses
+    core_pulse(0, voq_reads[2], "VOQ_OCCUPANCY read", 2, 0);
+    core_pulse(1, voq_writes[2], "VOQ_NACKS write", 2, 1);
+    core_pulse(0, ADDR_ID, "XBS_ID read", 3, 1);
+    core_pulse(0, voq_reads[0], "VOQ_OCCUPANCY read", 4, 1);
+    core_pulse(1, voq_writes[1], "VOQ_NACKS write", 6, 0);
+    core_pulse(0, ADDR_ACK_COUNT, "ACK_COUNT read", 8, 0);
+    core_pulse(0, voq_reads[1], "VOQ_OCCUPANCY read", 10, 1);
+    excluded_outputs = '0;
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -2004,11 +2572,17 @@ module xbs_tb;
       "hotspot": watchdog_cycles = 12000;
       "entries": watchdog_cycles = 12000;
       "overtake": watchdog_cycles = 4000;
+      "axi_reset_hold": watchdog_cycles = 12000;
+      "core_reset_pulse": watchdog_cycles = 12000;
       default: watchdog_cycles = 10000;
     endcase
 
     // the top runs overtake in place of reset_order, so it starts the same way
-    start_up(test_name == "reset_order" || test_name == "overtake");
+    if (test_name == "axi_reset_hold" || test_name == "core_reset_pulse") begin
+      power_up(test_name == "core_reset_pulse");
+    end else begin
+      start_up(test_name == "reset_order" || test_name == "overtake");
+    end
     case (test_name)
       "workload": run_workload(6, 720, 1);
       "fast_ingress": begin
@@ -2026,6 +2600,8 @@ module xbs_tb;
       "entries": run_entries();
       "reset_order": run_reset_order();
       "overtake": run_overtake();
+      "axi_reset_hold": run_axi_reset_hold();
+      "core_reset_pulse": run_core_reset_pulse();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
