@@ -328,7 +328,7 @@ AXI reset alone
 Both resets
 ~~~~~~~~~~~
 
-The divider that makes ``axi_aclk`` is held while the synchronized requests of both resets on ``clk`` are asserted, so ``axi_aclk`` stops while both resets are asserted and never for one reset alone. It can also lose one edge, with one period stretched, when one reset is asserted less than two ``clk`` cycles after the other is released. A stretched period loses no transfer.
+The divider that makes ``axi_aclk`` is held while the synchronized requests of both resets on ``clk`` are asserted. Each request follows its pin by two ``clk`` edges at assertion and by four at release, so ``axi_aclk`` stops from the third ``clk`` edge after both resets are asserted until the fourth after the first of them is released, and never for one reset alone. It can also lose one edge, with one period stretched, when one reset is asserted less than two ``clk`` cycles after the other is released. A stretched period loses no transfer.
 
 In the first cycle after either reset ends, every port behaves as stated above. An AXI access offered in the first ``axi_aclk`` cycle after the AXI reset ends is taken once its ready is 1.
 
