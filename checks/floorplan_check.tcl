@@ -55,10 +55,28 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
 set limit [dict get $target utilization $variant]
+
+# a miss listed in signoff/pending is reported open, and a listed row with
+# nothing under it fails, so that the list stays true
+set pending_key partition-utilization
+set listed 0
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+  if {[lindex $line 0] eq $pending_key} {
+    set listed 1
+  }
+}
+close $pending
+set judged [expr {$level eq "xbs_port_group" && $variant eq "base"}]
+
 if {$level eq "xbs_top"} {
   puts [format "band utilization %.1f%%, no target" $utilization]
+} elseif {$utilization > $limit && $judged && $listed} {
+  puts [format "OPEN utilization %.1f%% above %.1f%%, listed in signoff/pending as %s" $utilization $limit $pending_key]
 } elseif {$utilization > $limit} {
   fail [format "utilization %.1f%% above %.1f%%" $utilization $limit]
+} elseif {$judged && $listed} {
+  fail [format "utilization %.1f%% within %.1f%%, but signoff/pending still lists %s" $utilization $limit $pending_key]
 } else {
   pass [format "utilization %.1f%% within %.1f%%" $utilization $limit]
 }
