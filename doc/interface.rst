@@ -323,7 +323,7 @@ After release each port clears its VOQ memory. The clear ends 72 cycles after ``
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
-``axi_aresetn`` is asserted asynchronously and released through a two-flop synchronizer on ``axi_aclk`` with two more stages after it. Its assertion takes ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` to 0 asynchronously, through the synchronizer's clear, so they are 0 from the second ``axi_aclk`` edge after assertion at the latest, whatever the length of the reset, whatever ``rst_n`` does, and also while ``axi_aclk`` is stopped. They stay 0 until the reset is released, and the readies for at least the first four ``axi_aclk`` edges after release. The reset returns the AXI interface to idle and abandons any transfer in progress without a response. Registers keep their values and switching goes on. A register read that was sent to a partition before the reset gets its answer later, and that answer is dropped, so it never answers a later read.
+``axi_aresetn`` is asserted asynchronously and released through a two-flop synchronizer on ``axi_aclk`` with two more stages after it. Its assertion takes ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` to 0 asynchronously, through the synchronizer's clear, so they are 0 from the second ``axi_aclk`` edge after assertion at the latest, whatever the length of the reset, whatever ``rst_n`` does, and also while ``axi_aclk`` is stopped. They stay 0 until the reset is released, and the readies for at least the first four ``axi_aclk`` edges after release. The reset returns the AXI interface to idle and abandons any transfer in progress without a response. Registers keep their values and switching goes on. A register read that was sent to a partition before the reset gets its answer later, and that answer is dropped, so it never answers a later read. A write taken before the reset is applied all the same, unless it is a ``VOQ_NACKS`` write that still waits for the answer to a read abandoned by an earlier AXI reset, which is lost.
 
 Both resets
 ~~~~~~~~~~~
