@@ -678,6 +678,50 @@ module xbs_tb;
     end
   endfunction
 
+  // grant train: one port fills its entries with cells to one output, and once train_open is set
+  // the output takes a cell only in the slot after each send of the port's oldest cell
+  int train_port = -1;
+  int train_output = 0;
+  bit train_open = 0;
+  longint train_open_slot = 0;
+  int train_serial [$];
+  int train_send_serial [$];
+  longint train_send_slot [$];
+  int train_summary_seq [$];
+  longint train_ready_cycle = -1;
+
+  function automatic void train_cycle(input longint last);
+    int p;
+    int j;
+    p = train_port;
+    j = train_output;
+    if (seen_beat_valid[p] === 1'b1 && beat_index(seen_beat_data[p]) == 0) begin
+      int serial;
+      bit known;
+      serial = beat_serial(seen_beat_data[p]);
+      known = 0;
+      foreach (train_serial[k]) begin
+        known |= train_serial[k] == serial;
+      end
+      if (!known) begin
+        train_serial.push_back(serial);
+      end
+      if (train_open) begin
+        train_send_serial.push_back(serial);
+        train_send_slot.push_back((last - 3 - u_model.slot_base) / 4);
+        if (serial == train_serial[0]) begin
+          train_ready_cycle = last + 1;
+        end
+      end
+    end
+    if (seen_egr_valid[j] === 1'b1 && int'(seen_egr_src_port[j]) == p) begin
+      train_summary_seq.push_back(int'(seen_egr_seq[j]));
+    end
+    if (train_open) begin
+      xbar_out_ready[j] = !blocked_outputs[j] || cycle == train_ready_cycle;
+    end
+  endfunction
+
   // AXI handshakes at an axi_aclk edge, from the values of the cycle before it
   function automatic void axi_edge();
     hs_ar = axi_arvalid && seen_arready === 1'b1;
@@ -886,6 +930,9 @@ module xbs_tb;
     end
     if (grant_watch != '0) begin
       grant_cycle(cycle - 1);
+    end
+    if (train_port >= 0) begin
+      train_cycle(cycle - 1);
     end
   end
 
@@ -1680,6 +1727,10 @@ module xbs_tb;
     core_cut_axi_edge = -1;
     clear_ingress();
     while (cycle < asserted + 24) @(posedge clk);
+
+    // released one cycle after an axi_aclk edge, which puts c0 on an axi_aclk edge
+    @(axi_tick);
+    @(posedge clk);
     #(quarter_ns);
     rst_n = 1'b1;
     while (u_model.mode != MODE_RUN) @(posedge clk);
@@ -1709,6 +1760,14 @@ module xbs_tb;
     port_mode[low_port] = TRAFFIC_OFF;
     port_mode[high_port] = TRAFFIC_OFF;
     drain(4000);
+
+    // both registers of the lower port's VOQ with c0 on an axi_aclk edge, a slot phase that the other
+    // reads of nonzero counts never meet
+    if ((last_axi_edge - u_model.slot_base) % 2 != 0 || u_model.voq_nacks[low_port][out * CLASSES + 1] == 0) begin
+      bench_fail($sformatf("cycle %0d: c0 not on an axi_aclk edge (slot base %0d, edge %0d), or no nacks in VOQ %0d of port %0d",
+                           cycle, u_model.slot_base, last_axi_edge, out * CLASSES + 1, low_port));
+    end
+    check_voq(low_port, out * CLASSES + 1);
   endtask
 
   task automatic run_core_reset();
@@ -1782,6 +1841,48 @@ module xbs_tb;
              cycle, hold, released, edge_ar, got_rdata);
   endtask
 
+  // a VOQ_NACKS write with the AXI reset asserted right after its handshake, which must clear the count
+  // although it gets no response. The handshake is placed at the start of a c3, so the partition holds
+  // the request until the c0 nine cycles later, past the edge at which the reset clears the address of
+  // the abandoned transfer.
+  task automatic axi_reset_after_clear(input int first_port);
+    int port;
+    int voq;
+    int count;
+
+    group_voq(first_port, port, voq);
+    count = u_model.voq_nacks[port][voq] - nack_base[port][voq];
+    if (count == 0) begin
+      bench_fail($sformatf("ports %0d to %0d: no VOQ with nacks to clear", first_port, first_port + GROUP_PORTS - 1));
+    end
+    expect_read(voq_address(port, voq, 1), count, '1, RESP_OKAY, $sformatf("VOQ_NACKS[%0d][%0d]", port, voq));
+
+    @(axi_tick);
+    if ((last_axi_edge - u_model.slot_base) % 4 != 3) begin
+      @(axi_tick);
+    end
+    axi_awvalid = 1'b1;
+    axi_awaddr = voq_address(port, voq, 1);
+    axi_wvalid = 1'b1;
+    axi_wdata = '0;
+    axi_wstrb = 4'hf;
+    wait_edges_for("VOQ_NACKS write handshake", SEEN_AW, 16);
+    if (!hs_w || (edge_aw - u_model.slot_base) % 4 != 3) begin
+      bench_fail($sformatf("cycle %0d: VOQ_NACKS write taken at cycle %0d (data %b), expected at the start of a c3 (slot base %0d)",
+                           cycle, edge_aw, hs_w, u_model.slot_base));
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_aresetn = 1'b0;
+    axi_reset_edges = 0;
+    while (axi_reset_edges < 2) @(axi_tick);
+    axi_aresetn = 1'b1;
+    nack_base[port][voq] = u_model.voq_nacks[port][voq];
+    expect_read(voq_address(port, voq, 1), 0, '1, RESP_OKAY, $sformatf("VOQ_NACKS[%0d][%0d] cleared by a write taken before an AXI reset", port, voq));
+    $display("cycle %0d: VOQ_NACKS[%0d][%0d] of %0d cleared by a write taken at cycle %0d before an AXI reset",
+             cycle, port, voq, count, edge_aw);
+  endtask
+
   task automatic run_axi_reset();
     latency_min = 1;
     latency_max = 6;
@@ -1807,6 +1908,7 @@ module xbs_tb;
     excluded_outputs = '0;
     drain(12000);
     expect_read(voq_address(12, 37, 1), u_model.voq_nacks[12][37], '1, RESP_OKAY, "VOQ_NACKS kept through the AXI resets");
+    axi_reset_after_clear(0);
 
     axi_reset_holds();
   endtask
@@ -2245,6 +2347,115 @@ module xbs_tb;
     grant_cells(ports);
   endtask
 
+  // every entry of one port holds a cell for one closed output, while a second port waits on that
+  // output too, so that the grants leave slots for new cells. The output then takes a cell only in the
+  // slot after each send of the oldest cell, so each younger entry in turn meets a grant beside entry 0
+  // and no other older entry.
+  task automatic grant_train(input int port, input int rival, input int out, input int cls);
+    int first_seq;
+    int oldest;
+    longint start;
+    bit full;
+    string sends;
+    string numbers;
+
+    ready_mode = READY_MASK;
+    blocked_outputs = '0;
+    blocked_outputs[out] = 1'b1;
+    first_seq = u_model.dequeued[port][out * CLASSES + cls];
+    train_output = out;
+    train_open = 0;
+    train_serial.delete();
+    train_send_serial.delete();
+    train_send_slot.delete();
+    train_summary_seq.delete();
+    train_ready_cycle = -1;
+    port_mode[port] = TRAFFIC_FIXED;
+    port_output[port] = out;
+    port_class[port] = cls;
+    port_budget[port] = RETRY_ENTRIES;
+    port_mode[rival] = TRAFFIC_FIXED;
+    port_output[rival] = out;
+    port_class[rival] = cls;
+    port_budget[rival] = 1;
+    train_port = port;
+
+    // every entry taken and nacked twice
+    start = cycle;
+    do begin
+      @(posedge clk);
+      full = u_model.entries_in_use(port) == RETRY_ENTRIES && u_model.entries_in_use(rival) == 1
+             && u_model.entry_sends(rival, 0) >= 2;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < RETRY_ENTRIES && full; k++) begin
+        full = u_model.entry_sends(port, k) >= 2;
+      end
+    end while (!full && cycle - start < 1200);
+    if (!full) begin
+      bench_report();
+      bench_fail($sformatf("grant train: port %0d did not fill its %0d entries for output %0d within %0d cycles",
+                           port, RETRY_ENTRIES, out, cycle - start));
+      train_port = -1;
+      return;
+    end
+
+    // the others leave, then the oldest
+    train_open = 1;
+    train_open_slot = (cycle - u_model.slot_base) / 4;
+    start = cycle;
+    while (train_summary_seq.size() < RETRY_ENTRIES && cycle - start < 600) begin
+      @(posedge clk);
+      if (train_summary_seq.size() == RETRY_ENTRIES - 1) begin
+        blocked_outputs[out] = 1'b0;
+      end
+    end
+    cycles(8);
+    train_port = -1;
+    train_open = 0;
+
+    sends = "";
+    foreach (train_send_serial[k]) begin
+      sends = {sends, $sformatf(" %0d/%0d", train_send_serial[k], train_send_slot[k])};
+    end
+    numbers = "";
+    foreach (train_summary_seq[k]) begin
+      numbers = {numbers, $sformatf(" %0d", train_summary_seq[k])};
+    end
+
+    // the oldest cell is sent on every grant that finds it out of flight
+    oldest = train_serial.size() > 0 ? train_serial[0] : -1;
+    foreach (train_send_serial[k]) begin
+      bit oldest_in_flight;
+      oldest_in_flight = k > 0 && train_send_serial[k-1] == oldest && train_send_slot[k-1] == train_send_slot[k] - 1;
+      if (!oldest_in_flight && train_send_serial[k] != oldest) begin
+        bench_fail($sformatf("grant train: port %0d output %0d sent serial %0d in slot %0d, where the oldest serial %0d was due (serial/slot%s)",
+                             port, out, train_send_serial[k], train_send_slot[k], oldest, sends));
+        break;
+      end
+    end
+
+    // and leaves last, the others in the order of their first send
+    if (train_serial.size() != RETRY_ENTRIES || train_summary_seq.size() != RETRY_ENTRIES) begin
+      bench_fail($sformatf("grant train: port %0d output %0d sent %0d cells and delivered numbers%s, expected %0d of each",
+                           port, out, train_serial.size(), numbers, RETRY_ENTRIES));
+    end else begin
+      for (int k = 0; k < RETRY_ENTRIES; k++) begin
+        if (train_summary_seq[k] != (first_seq + (k + 1) % RETRY_ENTRIES) % (1 << SEQ_BITS)) begin
+          bench_fail($sformatf("grant train: port %0d output %0d delivered numbers%s, expected %0d to %0d and %0d last",
+                               port, out, numbers, (first_seq + 1) % (1 << SEQ_BITS), (first_seq + RETRY_ENTRIES - 1) % (1 << SEQ_BITS),
+                               first_seq % (1 << SEQ_BITS)));
+          break;
+        end
+      end
+    end
+    $display("cycle %0d: port %0d output %0d sends from slot %0d (serial/slot)%s, delivered numbers%s", cycle, port, out,
+             train_open_slot, sends, numbers);
+
+    traffic_off();
+    drain(2000);
+    wait_slots(8);
+  endtask
+
   task automatic grant_slots();
     latency_min = 3;
     latency_max = 3;
@@ -2259,6 +2470,9 @@ module xbs_tb;
     grant_single(13, 23, 1);
     grant_single(22, 24, 2);
     grant_single(31, 31, 3);
+
+    // one port with every entry waiting on one output
+    grant_train(1, 9, 10, 2);
 
     // four ports together, one output in each byte
     port_output[2] = 5;
@@ -2418,6 +2632,23 @@ module xbs_tb;
         port = i / VOQS;
         voq = i % VOQS;
         return;
+      end
+    end
+  endfunction
+
+  // the VOQ of the four ports from first_port with the most nacks since its last clear
+  function automatic void group_voq(input int first_port, output int port, output int voq);
+    int most;
+    most = -1;
+    /*verilator unroll_disable*/
+    for (int p = first_port; p < first_port + GROUP_PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int v = 0; v < VOQS; v++) begin
+        if (u_model.voq_nacks[p][v] - nack_base[p][v] > most) begin
+          most = u_model.voq_nacks[p][v] - nack_base[p][v];
+          port = p;
+          voq = v;
+        end
       end
     end
   endfunction
