@@ -144,7 +144,7 @@ The top and a partition add up to 2.25% (VDD) and 2.66% (VSS) in the base revisi
 Clocks
 ------
 
-``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of commit ``787e4ac`` in each revision.
+``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of run ``release-1.5`` in each revision.
 
 .. list-table::
    :header-rows: 1
@@ -156,28 +156,28 @@ Clocks
      - band's port registers off its mean, at most (ps)
    * - base
      - SS
-     - 525.3 / 544.3 / 561.8
-     - 558.1
-     - 14.3
+     - 531.1 / 542.8 / 554.4
+     - 556.1
+     - 8.7
    * - base
      - FF
-     - 346.2 / 361.5 / 371.2
-     - 367.1
-     - 9.1
+     - 342.5 / 356.0 / 370.0
+     - 363.4
+     - 14.0
    * - narrow
      - SS
-     - 530.2 / 540.5 / 560.3
-     - 554.4
-     - 18.4
+     - 530.2 / 541.1 / 553.1
+     - 558.3
+     - 9.7
    * - narrow
      - FF
-     - 345.7 / 360.1 / 376.7
-     - 371.6
-     - 16.5
+     - 350.6 / 361.7 / 373.2
+     - 368.0
+     - 9.1
 
-The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 3.8 ps shorter at SS and 1.4 ps shorter at FF than the base revision's.
+The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 1.7 ps shorter at SS and 5.7 ps longer at FF than the base revision's.
 
-The partitions' registers come about 14 ps (SS) and 6 to 12 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 2.9 ps (SS) ahead of the partitions' and 3.9 ps (FF) after it in the base revision, and 2.8 ps and 2.6 ps ahead in the narrow one. Every partition copy of both revisions is within 10 ps of the band at both corners, the furthest 8.1 ps (base, SS).
+The partitions' registers come about 13 to 17 ps (SS) and 6 to 7 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 2.9 ps (SS) ahead of the partitions' and 3.9 ps (FF) after it in the base revision, and 2.8 ps and 2.6 ps ahead in the narrow one. Every partition copy of both revisions is within 10 ps of the band at both corners, the furthest 8.1 ps (base, SS).
 
 ``axi_aclk`` is a clock output on the west edge at y = 286.764 um on M4. The block divides ``clk`` by two with a clock gate that passes every second rising edge, and forwards the gate's output to the pin, so ``axi_aclk`` runs at 525 MHz (1.904 ns) and is synchronous to ``clk``. The AXI4-Lite master must be clocked by ``axi_aclk`` as received at the pin, never by a copy of ``clk``, because every ``axi_`` port is timed against that pin. The master's own clock tree from the pin to its registers comes out of its 950 ps. ``axi_aclk`` stops while both resets are asserted and can lose one edge when they meet (Interface, section "Both resets"). In scan shift ``scan_en`` opens the divider's gate and ``axi_aclk`` follows ``clk``.
 
@@ -249,7 +249,7 @@ In mode ``shift`` ``clk`` runs at 10 ns and ``test_mode`` is held at 1. Every in
 Test
 ----
 
-Every flop of the block is on one of eight scan chains. Chain ``k`` enters at ``scan_in[k]``, passes through ``u_pg0`` to ``u_pg7`` (in on each partition's west edge, out on its east edge) and returns west through the band to ``scan_out[k]``. Each chain holds about 14,340 flops, 13,609 in the partitions and about 726 in the band. Chains 0, 1 and 2 pass through the three reset synchronizers (``rst_n`` on ``clk``, ``axi_aresetn`` on ``axi_aclk``, and ``axi_aresetn`` on ``clk`` for the divider), which lie in the middle of their chains. Every scan flop of the kit has an inverting output, so the polarity of each chain segment must be taken from the delivered netlist.
+Every flop of the block is on one of eight scan chains. Chain ``k`` enters at ``scan_in[k]``, passes through ``u_pg0`` to ``u_pg7`` (in on each partition's west edge, out on its east edge) and returns west through the band to ``scan_out[k]``. Each chain holds about 14,390 flops, 13,661 in the partitions and about 726 in the band. Chains 0, 1 and 2 pass through the three reset synchronizers (``rst_n`` on ``clk``, ``axi_aresetn`` on ``axi_aclk``, and ``axi_aresetn`` on ``clk`` for the divider), which lie in the middle of their chains. Every scan flop of the kit has an inverting output, so the polarity of each chain segment must be taken from the delivered netlist.
 
 .. list-table::
    :header-rows: 1

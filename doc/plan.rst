@@ -430,4 +430,4 @@ Outline change
 
 In the next stepping the egress reorder buffer grows, and the east neighbor takes a strip of 5% of the width along the east edge. Both revisions are delivered from the same frozen RTL and synthesized netlist. The east pins move to the new edge in the same order, while the north, south and west pins keep their exact coordinates. Because all partitions and all north, south and west pins lie inside the narrow outline from the first floorplan, the change only moves the east pins and refloorplans the top around the unchanged row. The partitions stay at 60%, inside the limit of 66%. The outline of all eight partition copies may still shrink once, alike, if the top needs room. The narrow revision is done when the frozen netlist signs off in it and the pins on the three kept edges are shown to be unchanged.
 
-The partition outline is kept at 85 x 247.68 um in the narrow revision, so one partition layout, GDS and set of views serves both. The narrow top needs no room that a smaller partition would give. Its row of eight partitions and seven channels ends at x = 734 um, 10 um inside the narrow east edge, and the narrow top routed with no overflow and no router violation in the runs of commit ``35abb3b``. At 59.8% utilization (44,207 cells in run ``pg-signoff-4``) a shrink to the limit of 66% could take about 9% of the partition's area, some 22 um of its height, but the narrow revision keeps the height of the base, so the space would only stand empty. Keeping the outline also keeps every partition pin, and with it every north and south top pin above and below them, in place.
+The partition outline is kept at 85 x 247.68 um in the narrow revision, so one partition layout, GDS and set of views serves both. The narrow top needs no room that a smaller partition would give. Its row of eight partitions and seven channels ends at x = 734 um, 10 um inside the narrow east edge, and the narrow top routed with no overflow and no router violation in the runs of commit ``35abb3b``. At 60.3% utilization (45,007 cells in run ``release-1.5``) a shrink to the limit of 66% could take about 9% of the partition's area, some 21 um of its height, but the narrow revision keeps the height of the base, so the space would only stand empty. Keeping the outline also keeps every partition pin, and with it every north and south top pin above and below them, in place.

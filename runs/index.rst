@@ -557,6 +557,76 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 0
      - 7,311
      - :doc:`top_signoff`
+   * - ``repair-bench``
+     - bench, RTL of ``31d52c2`` against the repaired RTL, in ``build/bench-old`` and ``build/bench-main``
+     - the old RTL fails ``test=busy_output``, ``test=axi_reset`` and ``test=core_reset``, and both reset runs from all ones; the repaired RTL passes every run, also from all ones and random starts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`reset_repair`
+   * - ``repair-layout-1``
+     - top, 784 x 299 um, RTL of ``a7eacb8``
+     - flow to final: a path from ``axi_aresetn`` through the synchronizer's test multiplexer to ``axi_wready``
+     - -140.7
+     - -660
+     - +15.5 ps
+     - none
+     - 
+     - 7,342
+     - :doc:`reset_repair`
+   * - ``pg-util-trial``
+     - partition, 85 x 247.68 um, request copy taken at the end of ``c2`` and no multiplexer (not committed)
+     - flow to final: utilization 60.0%, within the target, but hold -0.3 ps at FF in the flow; not adopted
+     - +87.4
+     - 0
+     - -0.3 ps
+     - none
+     - 
+     - 
+     - :doc:`reset_repair`
+   * - ``release-1.5``
+     - ``make signoff`` in a clean checkout of ``6a9d3ee`` (repaired RTL), empty build cache
+     - @R15@
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`reset_repair`
+   * - ``release-1.5-pg``
+     - partition, 85 x 247.68 um, part of ``release-1.5``
+     - whole sign-off run, ``-j 12``, beside both top layouts: SIGNOFF PASS, 28 groups
+     - +83.9 (sign-off)
+     - 0
+     - +5.9 ps
+     - none
+     - 0
+     - 8,336
+     - :doc:`reset_repair`
+   * - ``release-1.5-top-base``
+     - top, 784 x 299 um, part of ``release-1.5``
+     - @R15B@
+     - @R15BS@
+     - 0
+     - @R15BH@
+     - none
+     - 0
+     - 7,192
+     - :doc:`reset_repair`
+   * - ``release-1.5-top-narrow``
+     - top, 744 x 299 um, part of ``release-1.5``
+     - @R15N@
+     - @R15NS@
+     - 0
+     - @R15NH@
+     - none
+     - 0
+     - 7,184
+     - :doc:`reset_repair`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 

@@ -1,0 +1,94 @@
+Reset and matcher repair
+========================
+
+Top-level simulation with legal input showed four faults in the frozen RTL of commit ``31d52c2``. Three concern the resets and the AXI interface, and one the lookahead matcher. They were repaired in the RTL (commits ``a7eacb8`` and ``2afb90a``), the bench gained checks that fail on the old RTL (commits ``f5a9b90`` and ``c98eb08``), and both revisions were laid out again from the new netlist by the same scripts. No ECO script was needed, because the flow rebuilds every level in minutes on this machine.
+
+Faults and repairs
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - repair
+   * - After an AXI reset, ``axi_bvalid`` or ``axi_rvalid`` stayed 1 for two edges, and after a reset pulse of 1 to 3 cycles it was still 1 at the first edge after release, so a master could take a response for a transfer it never made. With both resets asserted the divider stopped ``axi_aclk`` before the interface was reset, and the response stayed on the pins, also after some power-ups.
+     - The outputs were gated by the last of the two plain stages behind the synchronizer on ``axi_clk``, which falls only at the second edge after the pin.
+     - The readies and response valids are also gated by the synchronizer's own output flop, which the pin clears asynchronously, so they fall before any edge and stay 0 until the state machine has been reset after the clock runs again.
+   * - A VOQ register access that reached the register block while the partitions were in reset or clearing was sent, dropped by the partitions, and never answered, and every later VOQ register access then waited for ever, also after AXI resets.
+     - ``start`` in ``xbs_reg_file`` did not look at ``core_ready``.
+     - No command starts before ``core_ready``.
+   * - A transfer taken at the edge at which a one-cycle core reset took the readies down went on to the register block, which was in reset or clearing: a VOQ access hung, and a local register was answered OKAY with its reset value.
+     - The busy state answered SLVERR only if the synchronized request was still 0 at the next edge, and after a one-cycle pulse it is 1 again.
+     - A transfer taken at an edge at which the synchronized core request is 0 is answered SLVERR with read data 0 at once and never sent to the register block.
+   * - A cell twice nacked for an output from 16 to 31 was sent on its grant in slot ``s+4`` instead of ``s+5``.
+     - ``xbs_tracker`` built each request byte from the live requests, and the answers of the previous slot arrive between the bytes of outputs 0 to 15 and those of 16 to 31.
+     - All four bytes of a slot come from one copy of the requests taken in ``c-1``, 13 flops per port.
+
+The first version of the AXI gate took the synchronizer's output after its test multiplexer, ``test_mode ? axi_aresetn : sync_q[1]``. Synthesis folded the raw pin into that multiplexer with a redundant term, which left a timed path from ``axi_aresetn`` to the AXI readies under the 952 ps bound on the reset inputs, against a 950 ps output budget. The flow's final report of the base top (commit ``a7eacb8``):
+
+.. code-block:: text
+
+   Startpoint: axi_aresetn (input port)
+   Endpoint: axi_wready (output port clocked by axi_aclk)
+                         952.0  952.0   max_delay
+                        -950.0    2.0   output external delay
+                              -140.7   slack (VIOLATED)
+
+The gate now takes the flop output itself (commit ``2afb90a``), so the pin reaches the outputs only through the flop's asynchronous clear, which is not a timed arc.
+
+Bench
+-----
+
+Both sign-off configurations allow twelve bench runs and list twelve, so the new checks run inside existing runs: the twice-nacked cells at the start of ``test=busy_output``, the AXI reset cases in ``test=axi_reset`` and the core reset pulses in ``test=core_reset``, and both reset runs now start with both resets asserted from time 0 and released in one order each. The bench on the RTL of ``31d52c2`` (built in ``build/bench-old`` from a copy of that RTL outside the repository) and on the repaired RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of ``31d52c2``
+     - repaired RTL
+   * - ``test=busy_output``
+     - fails: ``grant slot: port 4 output 16 scheduled send in slot s+4 (slots 96 98 100), expected s+5``, and so for every cell to outputs 16 to 31
+     - passes, every cell sent in ``s``, ``s+2`` and ``s+5``
+   * - ``test=axi_reset``
+     - fails: ``cycle 1343: AXI ready 000, response valid 10 at edge 2 of the AXI reset``
+     - passes
+   * - ``test=core_reset``
+     - fails: ``cycle 4889: no VOQ_OCCUPANCY read response within 100 axi_aclk edges``
+     - passes
+   * - ``test=axi_reset`` and ``test=core_reset`` from all ones (``+verilator+rand+reset+1``)
+     - both fail: ``cycle 8: AXI ready 111, response valid 10 while the AXI reset asserted in cycle 0 is held``
+     - pass
+   * - every run from all ones, and from random starts (seeds 1 and 3)
+     - not run
+     - pass
+
+With the simulator's error limit raised, the old RTL failed 39 checks in the AXI reset cases and 23 in the core reset cases, among them ``read response valid with no read open`` at the first edge after a short AXI reset and ``XBS_ID read answered 58425301 00, expected SLVERR with data 0`` after a one-cycle core reset. The checks also hold the clear to end 72 cycles and the AXI readies to rise 90 or 91 cycles after a core reset is released. A simulation that starts with a reset already low runs no asynchronous clear before the first clock edge, so the reset runs judge the pins from cycle 8. The whole bench took 34.2 s on a loaded machine, against 27.2 s before.
+
+Layouts
+-------
+
+The routed partition has 45,007 cells against 44,207 before (layouts of commit ``787e4ac``), and the routed tops 58,443 (base) and 58,277 (narrow) against 59,527 and 59,312, since the timing repair of the new netlists ends elsewhere. Figures of the flow's final reports of ``release-1.5``, at SS and FF in mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells routed
+     - setup SS (ps)
+     - hold FF (ps)
+   * - partition, repaired
+     - 45,007
+     - +83.8
+     - +6.2
+   * - base top, repaired
+     - 58,443
+     - +51.4
+     - +15.0
+   * - narrow top, repaired
+     - 58,277
+     - +47.7
+     - +15.0
+
+The pin plans in ``doc/pins`` and the bump feed points came out unchanged, and the kept-edge check passed on the new DEFs.
