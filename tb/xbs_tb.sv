@@ -1692,6 +1692,74 @@ module xbs_tb;
     while (u_model.mode != MODE_RUN) @(posedge clk);
   endtask
 
+  // a write offered delay cycles after a core reset that comes 3/8 of a period after an axi_aclk edge,
+  // with the readies up. Offered one cycle after it, the write is taken at the edge at which the readies
+  // fall and ends in SLVERR. Offered two or three cycles after it, the write first meets the interface at
+  // that edge and is not taken, so it must get no response until the readies rise after the clear.
+  task automatic core_reset_write(input int delay, output bit met_edge);
+    longint offered;
+    longint taken;
+    longint answered;
+    met_edge = 0;
+    while (cycle <= core_release_cycle + longint'(READY_CYCLES) + 1) @(posedge clk);
+    reset_phase(0);
+    core_assert();
+    repeat (delay) @(posedge clk);
+    #(quarter_ns * 1.5);
+    offer(1, ADDR_CONFIG);
+    offered = cycle;
+    answered = edge_b;
+
+    // taken by the edge at which the readies fall, or left waiting
+    taken = -1;
+    while (cycle < core_cut_time_cycle + 6) begin
+      @(axi_tick);
+      if (hs_aw) begin
+        axi_awvalid = 1'b0;
+        taken = cycle;
+      end
+      if (hs_w) begin
+        axi_wvalid = 1'b0;
+      end
+    end
+    #(quarter_ns * 0.5);
+    rst_n = 1'b1;
+
+    if (taken >= 0) begin
+      if (edge_b <= taken) begin
+        wait_edges_for("write response in the core reset", SEEN_B, 20);
+      end
+      if (got_bresp !== RESP_SLVERR || taken > core_cut_axi_edge) begin
+        bench_fail($sformatf("cycle %0d: write offered %0d cycles after the core reset of cycle %0d taken at cycle %0d, readies fell at cycle %0d, answered %b",
+                             cycle, delay, core_cut_time_cycle, taken, core_cut_axi_edge, got_bresp));
+      end
+      $display("cycle %0d: write offered %0d cycles after the core reset of cycle %0d taken at cycle %0d, readies fell at cycle %0d, answered %b",
+               cycle, delay, core_cut_time_cycle, taken, core_cut_axi_edge, got_bresp);
+      return;
+    end
+
+    // not taken, answered only after the clear
+    met_edge = offered < core_cut_axi_edge;
+    wait_taken("write offered in the core reset", 60);
+    taken = edge_aw;
+    if (edge_b != answered && edge_b < taken) begin
+      bench_fail($sformatf("cycle %0d: write offered at cycle %0d answered at cycle %0d, before it was taken at cycle %0d",
+                           cycle, offered, edge_b, taken));
+    end
+    if (taken <= core_release_cycle + longint'(READY_CYCLES)) begin
+      bench_fail($sformatf("cycle %0d: write offered in the core reset taken at cycle %0d, %0d cycles after the release",
+                           cycle, taken, taken - core_release_cycle));
+    end
+    wait_edges_for("write response after the core reset", SEEN_B, 20);
+    if (got_bresp !== RESP_OKAY) begin
+      bench_fail($sformatf("cycle %0d: write offered in the core reset answered %b after the clear", cycle, got_bresp));
+    end
+    $display("cycle %0d: write offered %0d cycles after the core reset of cycle %0d %s, taken at cycle %0d after the clear, answered %b",
+             cycle, delay, core_cut_time_cycle,
+             met_edge ? $sformatf("met the edge at cycle %0d at which the readies fell", core_cut_axi_edge) : "offered in the reset",
+             taken, got_bresp);
+  endtask
+
   // a core reset returns the matcher's pointers to 0. The lower port holds the output's grants up to
   // the reset, and after it both ports wait on that output from the same slot, so the lower port must
   // be granted first. A third send of a cell can only be a scheduled one.
@@ -1771,6 +1839,7 @@ module xbs_tb;
   endtask
 
   task automatic run_core_reset();
+    int writes_at_edge;
     latency_min = 1;
     latency_max = 6;
     backlog_cap = 8;
@@ -1785,6 +1854,16 @@ module xbs_tb;
     core_reset_offered(0);
     cycles(60);
     core_reset_offered(-1);
+    writes_at_edge = 0;
+    /*verilator unroll_disable*/
+    for (int delay = 3; delay >= 1; delay--) begin
+      bit met;
+      core_reset_write(delay, met);
+      writes_at_edge += int'(met);
+    end
+    if (writes_at_edge == 0) begin
+      bench_fail("core reset: no write offered as the readies fell was left waiting");
+    end
     cycles(100);
     // contention for nack counts, then the registers against the model
     mix_output = 9;
