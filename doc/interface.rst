@@ -316,7 +316,7 @@ Core reset alone
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer. Two more register stages after the synchronizer make its assertion synchronous too. The AXI ready outputs fall first, at the first ``axi_aclk`` edge after the synchronized request, which is at most two ``clk`` cycles after it. The switching logic enters reset four ``clk`` cycles after the synchronized request, so after the last AXI handshake that can still have been made, and every partition enters reset in the same cycle. From then on every ingress ready output is 0 and no dequeue request, crossbar beat, crossbar select or egress summary is valid. Cells in flight are lost, so the ingress buffer, the crossbar and the egress reorder buffer are reset with the block.
 
-A transfer taken at or before the ``axi_aclk`` edge at which the readies fall, whose response is not yet valid at that edge, completes with SLVERR (``0b10``) and read data 0, whatever its register, and a write that had not been applied is not applied. This holds for a core reset of any length, one cycle included. Register values return to their reset values.
+A transfer taken at or before the ``axi_aclk`` edge at which the readies fall, whose response is not yet valid at that edge, completes with SLVERR (``0b10``) and read data 0, whatever its register, and a write that had not been applied is not applied. This holds for a core reset of any length, one cycle included. A transfer offered but not yet taken at that edge waits, and is taken once the readies rise after the clear. Register values return to their reset values.
 
 After release each port clears its VOQ memory. The clear ends 72 cycles after ``rst_n`` is released, in every port at once, and ``ing_cell_ready`` and ``ing_enq_ready`` stay 0 until it ends. The AXI readies stay 0 until 90 or 91 cycles after release, depending on the phase of ``axi_aclk``.
 
