@@ -124,22 +124,22 @@ The grid assumes bumps 50 um apart for each rail, each a 16 um pad over every se
      - share
      - run
    * - top, base
-     - 1.82%
-     - 2.26%
-     - 2.4%
-     - ``top-signoff-base-4``
-   * - top, narrow
      - 1.83%
-     - 2.26%
+     - 2.27%
      - 2.4%
-     - ``top-signoff-narrow-4``
+     - ``release-1.5-top-base``
+   * - top, narrow
+     - 1.84%
+     - 2.27%
+     - 2.4%
+     - ``release-1.5-top-narrow``
    * - partition
      - 0.43%
      - 0.40%
      - 0.6%
-     - ``pg-signoff-5``
+     - ``release-1.5-pg``
 
-The top and a partition add up to 2.25% (VDD) and 2.66% (VSS) in the base revision and 2.26% and 2.66% in the narrow one, against 3%. Each partition draws 56.2 mW at TT on the sustained workload (``pg-signoff-5``), about 470 mW for the block with the top's own cells, SRAM power estimated as described under Estimates.
+The top and a partition add up to 2.26% (VDD) and 2.67% (VSS) in the base revision and 2.27% and 2.67% in the narrow one, against 3%. Each partition draws 56.5 mW at TT on the sustained workload (``release-1.5-pg``), about 472 mW for the block with the top's own cells, SRAM power estimated as described under Estimates.
 
 Clocks
 ------
@@ -177,7 +177,7 @@ Clocks
 
 The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 1.7 ps shorter at SS and 5.7 ps longer at FF than the base revision's.
 
-The partitions' registers come about 13 to 17 ps (SS) and 6 to 7 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 2.9 ps (SS) ahead of the partitions' and 3.9 ps (FF) after it in the base revision, and 2.8 ps and 2.6 ps ahead in the narrow one. Every partition copy of both revisions is within 10 ps of the band at both corners, the furthest 8.1 ps (base, SS).
+The partitions' registers come about 13 to 17 ps (SS) and 6 to 7 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 1.4 ps (SS) ahead of the partitions' and 0.1 ps (FF) after it in the base revision, and 1.7 ps ahead and 4.1 ps after in the narrow one. Every partition copy of both revisions is within 10 ps of the band at both corners, the furthest 6.5 ps (base, SS, mode ``shift``).
 
 ``axi_aclk`` is a clock output on the west edge at y = 286.764 um on M4. The block divides ``clk`` by two with a clock gate that passes every second rising edge, and forwards the gate's output to the pin, so ``axi_aclk`` runs at 525 MHz (1.904 ns) and is synchronous to ``clk``. The AXI4-Lite master must be clocked by ``axi_aclk`` as received at the pin, never by a copy of ``clk``, because every ``axi_`` port is timed against that pin. The master's own clock tree from the pin to its registers comes out of its 950 ps. ``axi_aclk`` stops while both resets are asserted and can lose one edge when they meet (Interface, section "Both resets"). In scan shift ``scan_en`` opens the divider's gate and ``axi_aclk`` follows ``clk``.
 
@@ -310,16 +310,16 @@ The runs below judge the layouts and the partition's views from which these file
      - run
      - result
    * - partition (both revisions)
-     - ``release-1.4-pg``
+     - ``release-1.5-pg``
      - SIGNOFF PASS, 28 groups
    * - top, base
-     - ``release-1.4-top-base``
-     - SIGNOFF PASS, 29 groups, 3 h 49 min
+     - ``release-1.5-top-base``
+     - SIGNOFF PASS, 29 groups
    * - top, narrow
-     - ``release-1.4-top-narrow``
-     - SIGNOFF PASS, 29 groups, 3 h 47 min
+     - ``release-1.5-top-narrow``
+     - SIGNOFF PASS, 29 groups
 
-These are the runs of release 1.4 (commit ``ef520b3``, runs ``release-1.4-pg``, ``release-1.4-top-base`` and ``release-1.4-top-narrow``). Its files, those of release 1.3 (commit ``47b0a20``, on a machine laid anew) and those of release 1.2 (commit ``d20ff05``, runs ``release-1.2-pg``, ``release-1.2-top-base`` and ``release-1.2-top-narrow``), are those of release 1.1 (commit ``787e4ac``, runs ``release-1.1-pg``, ``release-1.1-top-base`` and ``release-1.1-top-narrow``) by SHA-256, but for the creation dates inside each merged GDS. The views of release 1.0 (commit ``d37e76b``, runs ``release-pg``, ``release-top-base`` and ``release-top-narrow``) hold the same partition and RTL, with the top's clock balanced by the earlier method.
+These are the runs of release 1.5 (commit ``6a9d3ee``), the first with the repaired RTL. The files of earlier releases hold the RTL before that repair and must not be used.
 
 The DEFs and the GDS are copies of the files that these runs read, and the partition's abstract and timing views are those that the top's runs read. Each database is the one that its DEF was written from. The netlists, parasitics, constraints and the top's abstract are written by ``make handoff`` from the same final databases and were not themselves read by sign-off.
 

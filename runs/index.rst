@@ -589,7 +589,7 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - :doc:`reset_repair`
    * - ``release-1.5``
      - ``make signoff`` in a clean checkout of ``6a9d3ee`` (repaired RTL), empty build cache
-     - @R15@
+     - every level rebuilt, then the three runs below and the own checks, 184 minutes, no step repeated: all sign-off runs pass; SRAM power and the partition's utilization (60.3%, not yet listed) fail
      - 
      - 
      - 
@@ -609,20 +609,20 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - :doc:`reset_repair`
    * - ``release-1.5-top-base``
      - top, 784 x 299 um, part of ``release-1.5``
-     - @R15B@
-     - @R15BS@
+     - whole sign-off run, ``-j 4``, 7,740 s: SIGNOFF PASS, 29 groups
+     - +47.2 (sign-off)
      - 0
-     - @R15BH@
+     - +3.9 ps
      - none
      - 0
      - 7,192
      - :doc:`reset_repair`
    * - ``release-1.5-top-narrow``
      - top, 744 x 299 um, part of ``release-1.5``
-     - @R15N@
-     - @R15NS@
+     - whole sign-off run, ``-j 4``, 7,818 s: SIGNOFF PASS, 29 groups
+     - +41.6 (sign-off)
      - 0
-     - @R15NH@
+     - +2.3 ps
      - none
      - 0
      - 7,184
@@ -630,4 +630,4 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
-``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.1-pg``, ``release-1.1-top-base`` and ``release-1.1-top-narrow``, which ``release-1.2-pg``, ``release-1.2-top-base`` and ``release-1.2-top-narrow``, then ``release-1.3-pg``, ``release-1.3-top-base`` and ``release-1.3-top-narrow``, and then ``release-1.4-pg``, ``release-1.4-top-base`` and ``release-1.4-top-narrow``, the last run of each level and outline, wrote again unchanged.
+``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.5-pg``, ``release-1.5-top-base`` and ``release-1.5-top-narrow``, the last run of each level and outline.

@@ -92,3 +92,79 @@ The routed partition has 45,007 cells against 44,207 before (layouts of commit `
      - +15.0
 
 The pin plans in ``doc/pins`` and the bump feed points came out unchanged, and the kept-edge check passed on the new DEFs.
+
+Sign-off
+--------
+
+``release-1.5`` is ``make signoff`` in a clean clone of commit ``6a9d3ee`` with an empty build cache, from 22:14 to 01:18 (184 minutes). The first part (partition, views, the top's netlist, both top layouts beside the partition's run) took 47 minutes, the two top runs side by side 7,740 s (base) and 7,818 s (narrow), and the own checks 7 minutes. The final DEFs equal those of the development build in ``build/`` by SHA-256. The command's verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbs_port_group-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS xbs_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   make signoff: 184 minutes
+   sign-off steps that failed:
+     make signoff-checks
+
+The own checks that failed were ``check-sram-power``, as listed in ``sram-power``, and ``check-floorplan`` on the partition's utilization, ``FAIL utilization 60.3% above 60.0%``, which commit ``6a9d3ee`` did not list. The utilization is now listed as ``partition-utilization`` (commit ``d9ad5b6``). Every other own check passed: flat setup +47.7 ps (base) and +38.5 ps (narrow), flat hold +2.3 ps and +2.1 ps, every partition copy within 6.5 ps of the band, the static drop summed to 2.26% and 2.67% (base) and 2.27% and 2.67% (narrow), 9,672 kept pins, and eight chains through 13,661 partition flops and 115,096 flops of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (RTL of ``da0e830``)
+     - release 1.5, base
+     - release 1.5, narrow
+   * - setup at SS, sign-off
+     - +69.5 ps and +54.7 ps
+     - +47.2 ps
+     - +41.6 ps
+   * - hold at FF, sign-off
+     - +6.6 ps and +3.6 ps
+     - +3.9 ps
+     - +2.3 ps
+   * - partition setup and hold
+     - +83.5 ps, +5.3 ps
+     - +83.9 ps, +5.9 ps
+     - the same partition
+   * - power at TT, workload
+     - 470.0 mW and 469.7 mW
+     - 472.6 mW
+     - 472.2 mW
+   * - drc markers in stock rules, not judged
+     - 223,206 and 214,622
+     - 218,350
+     - 212,470
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The worst setup path of both top runs is now the scan input into the first partition (``scan_in[0]`` to ``u_pg0/scan_in[0]``), which runs against the 40% budget of the scan ports in both modes.
+
+Surviving mutants
+-----------------
+
+``release-1.5-pg`` left mutants 1 and 16 of its draw over all modules and 95 of the control draw alive, and both top runs left 13 and 104. The bench after ``6a9d3ee`` catches 1, 16, 95 and 13, each seen to fail on a copy of the RTL that carries it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - check
+     - line on the mutant
+   * - 16, one step of the age chain stuck at 0 in port 1's scheduled pick
+     - ``test=busy_output`` fills port 1's 13 entries for one closed output and opens it only after each send of the oldest, so every younger entry meets a grant beside entry 0 alone
+     - ``grant train: port 1 output 10 sent serial 12 in slot 255, where the oldest serial 0 was due``
+   * - 1, the held field of a register access inverted on its hold path too
+     - ``test=core_reset`` reads both registers of a nacked VOQ of port 3 in the phase of ``axi_aclk`` in which the held field toggles
+     - ``read of VOQ_OCCUPANCY[3][85] at 8ea8: data 00000003 resp 00, expected 00000000 resp 00``
+   * - 95, the load enable of the held field inverted
+     - ``test=axi_reset`` clears a ``VOQ_NACKS`` count with a write cut by an AXI reset right after its handshake, so the register block clears the address while the partition holds the request
+     - ``read of VOQ_NACKS[0][78] cleared by a write taken before an AXI reset at 8274: data 00000004 resp 00, expected 00000000 resp 00``
+   * - 13, a write offer left for a response without a handshake
+     - ``test=core_reset`` offers writes so that one meets the ``axi_aclk`` edge at which a core reset takes the readies down
+     - ``cycle 1807: write response valid with no write taken (resp 10)``
+
+Mutant 104 holds a port's ``active`` term at 1 in its dequeue enable and changes no pin, as the record *Bench: overtaking cells and the AXI turn* argues. The check for mutant 95 rests on a rule that the Interface now states: a write taken before an AXI reset is applied all the same, except a ``VOQ_NACKS`` write that still waits for the answer to a read abandoned by an earlier AXI reset, which is lost.

@@ -349,3 +349,8 @@ Every figure equals release 1.3's: setup +69.5 ps (base) and +54.7 ps (narrow) a
      - 286 min
 
 The first part took 48 minutes, near the 50 of ``schedule-pg``. Each top run took about 1,000 s longer than in ``release-1.3``, on the same machine with nothing else running, so the whole command took 286 minutes, not the 272 estimated; the cause of that spread was not found. drc again ended each top run: 3,110 s after routing, the last other group, in the base run (routing at 10,616 s, drc at 13,726 s) and 2,922 s after it in the narrow one (10,680 s and 13,602 s). It stays the long pole, and the margin to the five hours is 14 minutes.
+
+Release 1.5
+-----------
+
+``release-1.5`` signed off the repaired RTL in both revisions (commit ``6a9d3ee``, 184 minutes, SIGNOFF PASS at the partition and at both tops). Its verdict lines, figures and step times are in the record *Reset and matcher repair*, section "Sign-off".
