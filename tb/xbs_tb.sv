@@ -1696,7 +1696,7 @@ module xbs_tb;
   // with the readies up. Offered one cycle after it, the write is taken at the edge at which the readies
   // fall and ends in SLVERR. Offered two or three cycles after it, the write first meets the interface at
   // that edge and is not taken, so it must get no response until the readies rise after the clear.
-  task automatic core_reset_write(input int delay, output bit met_edge);
+  task automatic core_reset_write(input int delay, input int hold, output bit met_edge);
     longint offered;
     longint taken;
     longint answered;
@@ -1704,7 +1704,17 @@ module xbs_tb;
     while (cycle <= core_release_cycle + longint'(READY_CYCLES) + 1) @(posedge clk);
     reset_phase(0);
     core_assert();
-    repeat (delay) @(posedge clk);
+
+    // a short reset is released before the write is offered, so that the
+    // synchronized request is 1 again at the edge after the readies fall
+    if (hold < delay) begin
+      repeat (hold) @(posedge clk);
+      #(quarter_ns * 0.5);
+      rst_n = 1'b1;
+      repeat (delay - hold) @(posedge clk);
+    end else begin
+      repeat (delay) @(posedge clk);
+    end
     #(quarter_ns * 1.5);
     offer(1, ADDR_CONFIG);
     offered = cycle;
@@ -1725,6 +1735,11 @@ module xbs_tb;
     #(quarter_ns * 0.5);
     rst_n = 1'b1;
 
+    if (taken >= 0 && hold < delay) begin
+      bench_fail($sformatf("cycle %0d: write offered %0d cycles after a core reset of %0d cycles taken at cycle %0d, readies fell at cycle %0d",
+                           cycle, delay, hold, taken, core_cut_axi_edge));
+      return;
+    end
     if (taken >= 0) begin
       if (edge_b <= taken) begin
         wait_edges_for("write response in the core reset", SEEN_B, 20);
@@ -1858,7 +1873,13 @@ module xbs_tb;
     /*verilator unroll_disable*/
     for (int delay = 3; delay >= 1; delay--) begin
       bit met;
-      core_reset_write(delay, met);
+      core_reset_write(delay, 6, met);
+      writes_at_edge += int'(met);
+    end
+    /*verilator unroll_disable*/
+    for (int delay = 3; delay >= 2; delay--) begin
+      bit met;
+      core_reset_write(delay, 1, met);
       writes_at_edge += int'(met);
     end
     if (writes_at_edge == 0) begin
