@@ -628,6 +628,17 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 7,184
      - :doc:`reset_repair`
 
+   * - ``final-bench-pg``, ``final-bench-top``, ``final-gatesim-narrow``, ``final-mutants-top``
+     - partition and tops of ``release-1.5``, sign-off's bench groups only, with the bench of ``ce152f0`` and ``2f5552c``
+     - bench, coverage, mutants and gatesim pass at both levels, gatesim in the narrow revision; mutant 13 caught at ``2f5552c``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`reset_repair`
+
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
 ``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.5-pg``, ``release-1.5-top-base`` and ``release-1.5-top-narrow``, the last run of each level and outline.

@@ -168,3 +168,34 @@ Surviving mutants
      - ``cycle 1807: write response valid with no write taken (resp 10)``
 
 Mutant 104 holds a port's ``active`` term at 1 in its dequeue enable and changes no pin, as the record *Bench: overtaking cells and the AXI turn* argues. The check for mutant 95 rests on a rule that the Interface now states: a write taken before an AXI reset is applied all the same, except a ``VOQ_NACKS`` write that still waits for the answer to a read abandoned by an earlier AXI reset, which is lost.
+
+The later bench
+---------------
+
+The bench checks of the surviving mutants came after ``release-1.5``. Since they change only the bench, the groups of sign-off that read it were run again with ``--only`` in the clone of ``release-1.5``, on its layouts and netlists, each with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the bench
+     - groups
+     - result
+   * - ``final-bench-pg``
+     - ``ce152f0``
+     - bench, coverage, mutants and gatesim of the partition
+     - all pass: 100% of lines, 99.39% of branches, mutants 30 of 30 and 20 of 20
+   * - ``final-bench-top``
+     - ``ce152f0``
+     - bench, coverage, mutants and gatesim of the base top
+     - all pass: 100% of lines, 98.61% of branches, mutants 29 of 30 (survivor 13) and 19 of 20 (survivor 104)
+   * - ``final-gatesim-narrow``
+     - ``ce152f0``
+     - gatesim of the narrow top
+     - passes
+   * - ``final-mutants-top``
+     - ``2f5552c``
+     - mutants of the top
+     - passes: 30 of 30 and 19 of 20, survivor 104
+
+Mutant 13 outlived the first check of commit ``b9b182a``, which was seen to fail on a copy in which the response was raised along with the state. Sign-off mutates the state alone, so the interface goes to BUSY without a handshake and replays the last command once the readies come back. The writes offered as one-cycle core resets take the readies down, added in ``2f5552c``, show that replay as a response to a write that was never taken. The gate-level run of the narrow top and the bench and coverage of the top were not repeated on ``2f5552c``, whose only change to ``ce152f0`` is that check. ``make bench`` passes every run at the last commit, also from all ones and random starts for ``test=core_reset``.
