@@ -19,6 +19,16 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# hold repair may also take the kit's delay cells, which give about 1.6
+# times a buffer's delay for their area; the bar on the small drives (*xp*)
+# keeps them from every other step
+proc repair_hold {margin buffer_percent} {
+  set cells [get_lib_cells $::hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $cells
+}
+
 proc load_stage {name} {
   read_libraries
   read_db $::build/$name.odb

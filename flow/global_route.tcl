@@ -12,7 +12,7 @@ report_scenes 8_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_global_route.congestion.rpt
 check_placement -verbose

@@ -1,9 +1,8 @@
 # floorplan
-# 60% with the SRAMs once the tree and repair have added 10% to the cells of
-# the scan netlist at 13 retry entries. The routed layout measured 60.3% at
-# 240 um, and 60.2% at 245.76 um once its ingress inputs took the hold
-# margin of the top's straight ports, so the height is 247.68 um, a
-# multiple of the 0.192 um track step.
+# 85 x 247.68 um, the die area of the locked limits; the height is a
+# multiple of the 0.192 um track step. Cells, taps and macros fill 60% of
+# the core at most (base revision), once hold repair pads mostly with delay
+# cells
 set die_width 85.0
 set die_height 247.68
 set core_margin 1.08
@@ -71,6 +70,8 @@ set setup_margin_tree 10
 set setup_margin_route 5
 set hold_margin 5
 set hold_buffer_percent 30
+# delay cells that hold repair may take besides buffers
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing; the pin escapes of the retry SRAMs and the nets of the lower
 # pairs take nearly every vertical track in the upper retry channels, so the
