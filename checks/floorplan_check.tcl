@@ -284,7 +284,8 @@ if {$last_layer ne [dict get $target top_layer]} {
 
 # scan chains: every flop reached from a scan_in port, in the stated number of chains
 # the next stage of a chain: a scan input, a partition's scan input or the
-# chain's scan output, found through at most a few repair buffers
+# chain's scan output, found through the repair buffers between; a chain
+# that crosses the top's band to its west end passes about 20 of them
 proc next_stage {start chain depth} {
   set frontier [list $start]
   set visited [dict create [$start getName] 1]
@@ -355,7 +356,7 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   set length 0
   set ended 0
   while {1} {
-    set found [next_stage $net $chain 16]
+    set found [next_stage $net $chain 32]
     if {$found eq {}} {
       puts "  chain $chain stops at net [$net getName]"
       foreach iterm [$net getITerms] {

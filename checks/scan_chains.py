@@ -9,7 +9,9 @@ import re
 import sys
 from collections import defaultdict
 
-MAX_BUFFER_DEPTH = 16
+# repair buffers between two scan elements; a chain that crosses the top's
+# band to its west end passes about 20 of them
+MAX_BUFFER_DEPTH = 32
 
 
 def fail(message):
