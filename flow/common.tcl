@@ -19,14 +19,49 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# nets from the scan inputs to the first scan flop of each chain, through
+# the port buffer and any hold buffers
+proc scan_input_nets {} {
+  set nets {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {![string match {scan_in*} [$port getName]] || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set frontier [list [$port getNet]]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      lappend nets [$net getName]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]
+            || ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend frontier [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # hold repair may also take the kit's delay cells, which give about 1.6
-# times a buffer's delay for their area; the bar on the small drives (*xp*)
-# keeps them from every other step
+# times a buffer's delay for their area at FF; the bar on the small drives
+# (*xp*) keeps them from every other step. The scan inputs are padded with
+# buffers alone, since a delay cell costs more delay at SS for its delay at
+# FF, and the top's scan ports leave their paths the least setup slack
 proc repair_hold {margin buffer_percent} {
+  set scan_nets [get_nets [scan_input_nets]]
   set cells [get_lib_cells $::hold_cells]
+  set_dont_touch $scan_nets
   unset_dont_use $cells
   repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
   set_dont_use $cells
+  unset_dont_touch $scan_nets
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
 }
 
 proc load_stage {name} {
