@@ -309,7 +309,7 @@ The partition area is set by its SRAM footprint, taken from the macro outlines i
 
 At the first estimate of 85 x 210 um (17,850 um2) the partition would have started at 55% and grown to 60%. With 6 um channels and the edge strips of "Row and outline", 85 um is about the widest partition that the narrow outline admits, so any further area would come from height.
 
-The cell numbers were added after the cell estimate. They cost 3,072 count flops per partition (4 ports x 128 VOQs x 6 bits) and about 550 more in the tracker entries and staging. The first synthesis at 20 entries gave 38,515 cells and 6,803 um2 of cells. At 13 entries it gave 34,228 cells and 6,128 um2, and scan replacement adds about 990 um2. With 10% growth over the scan netlist for the clock tree and repair, 89 um2 of taps and the SRAM footprint, the partition holds about 11,750 um2, so 60% needs a core of about 19,600 um2. The width stays at 85 um, so the partition became 85 x 240 um, and placement measured 57.2% (run ``pg-place-13`` in the run records). The routed layout then measured 60.3% (run ``pg-route-240``), and the per-VOQ number guard added about 1,000 cells after it, so the partition grew once more to 85 x 245.76 um, which routed at 58.5% (run ``pg-route-245``). The hold margin that its ingress inputs keep for the top's straight south ports (see Top hold at the straight ports in the run records) added about 1,800 cells and took it to 60.2%, so it grew a last time to 85 x 247.68 um, which routed at 59.8%. The row x positions and the height are kept on multiples of the M3 to M6 track pitches, so that the partitions' pins fall on the top's tracks.
+The cell numbers were added after the cell estimate. They cost 3,072 count flops per partition (4 ports x 128 VOQs x 6 bits) and about 550 more in the tracker entries and staging. The first synthesis at 20 entries gave 38,515 cells and 6,803 um2 of cells. At 13 entries it gave 34,228 cells and 6,128 um2, and scan replacement adds about 990 um2. With 10% growth over the scan netlist for the clock tree and repair, 89 um2 of taps and the SRAM footprint, the partition holds about 11,750 um2, so 60% needs a core of about 19,600 um2. The width stays at 85 um, so the partition became 85 x 240 um, and placement measured 57.2% (run ``pg-place-13`` in the run records). The routed layout then measured 60.3% (run ``pg-route-240``), and the per-VOQ number guard added about 1,000 cells after it, so the partition grew once more to 85 x 245.76 um, which routed at 58.5% (run ``pg-route-245``). The hold margin that its ingress inputs keep for the top's straight south ports (see Top hold at the straight ports in the run records) added about 1,800 cells and took it to 60.2%, so it grew a last time to 85 x 247.68 um, which routed at 59.8%. That outline is now the locked die area. The reset and matcher repair added about 100 um2 of cells to the routed partition, and hold repair now pads the partition's inputs mostly with the kit's delay cells, which give more hold delay for their area than buffers, so the partition routes at 59.2% (record *Partition utilization after the repair*). The row x positions and the height are kept on multiples of the M3 to M6 track pitches, so that the partitions' pins fall on the top's tracks.
 
 Inside a partition the eight retry SRAMs stand in two rows of four near the north edge. Each port's two SRAMs form a pair that faces a shared channel, the west one mirrored (MY) and the east one unrotated (R0), because the macro's pins are on one side edge. The pairs take 4 x 16.72 = 66.9 um of the 85 um width, and retry data runs straight north to the beat port registers. The VOQ SRAMs sit in the middle next to the pick logic. The ingress port registers and staging buffers sit along the south edge, the request, response and beat port registers along the north edge. The SRAMs block M1 to M4, so the partition routes over them on M5 and M6.
 

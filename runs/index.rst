@@ -586,7 +586,27 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - none
      - 
      - 
-     - :doc:`reset_repair`
+     - :doc:`partition_utilization`
+   * - ``pg-hold-cells``
+     - partition, 85 x 247.68 um, RTL of release 1.5, hold repair free to take the kit's delay cells (commit ``1b6ea8e``), with both top layouts on its views
+     - flow to final at both levels: partition 59.11%, 3,445 hold cells against 5,312; the tops' worst path, the west scan port into ``u_pg0``, +14.3 ps (base) and +3.8 ps (narrow) in the flow; the sign-off run begun on these layouts was stopped
+     - +54.1 (flow)
+     - 0
+     - +5.3 ps
+     - none
+     - 0
+     - 8,099.7
+     - :doc:`partition_utilization`
+   * - ``pg-hold-cells-2``
+     - partition, 85 x 247.68 um, as ``pg-hold-cells`` but the scan inputs padded with buffers alone (commit ``ca143ab``), with both top layouts on its views
+     - flow to final at both levels: partition 59.22%, 43,309 cells; tops +48.8 ps (base) and +38.7 ps (narrow) at SS, hold +15.0 ps at FF; floorplan, flow and kept-edge checks pass
+     - +69.8 (flow)
+     - 0
+     - +5.0 ps
+     - none
+     - 0
+     - 8,120.7
+     - :doc:`partition_utilization`
    * - ``release-1.5``
      - ``make signoff`` in a clean checkout of ``6a9d3ee`` (repaired RTL), empty build cache
      - every level rebuilt, then the three runs below and the own checks, 184 minutes, no step repeated: all sign-off runs pass; SRAM power and the partition's utilization (60.3%, not yet listed) fail
