@@ -124,27 +124,27 @@ The grid assumes bumps 50 um apart for each rail, each a 16 um pad over every se
      - share
      - run
    * - top, base
-     - 1.83%
-     - 2.27%
+     - 1.82%
+     - 2.21%
      - 2.4%
-     - ``release-1.5-top-base``
+     - ``release-1.6-top-base``
    * - top, narrow
-     - 1.84%
-     - 2.27%
+     - 1.82%
+     - 2.26%
      - 2.4%
-     - ``release-1.5-top-narrow``
+     - ``release-1.6-top-narrow``
    * - partition
      - 0.43%
-     - 0.40%
+     - 0.50%
      - 0.6%
-     - ``release-1.5-pg``
+     - ``release-1.6-pg``
 
-The top and a partition add up to 2.26% (VDD) and 2.67% (VSS) in the base revision and 2.27% and 2.67% in the narrow one, against 3%. Each partition draws 56.5 mW at TT on the sustained workload (``release-1.5-pg``), about 472 mW for the block with the top's own cells, SRAM power estimated as described under Estimates.
+The top and a partition add up to 2.25% (VDD) and 2.71% (VSS) in the base revision and 2.25% and 2.76% in the narrow one, against 3%. Each partition draws 54.9 mW at TT on the sustained workload (``release-1.6-pg``), about 459 mW for the block with the top's own cells, SRAM power estimated as described under Estimates.
 
 Clocks
 ------
 
-``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of run ``release-1.5`` in each revision.
+``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of run ``release-1.6`` in each revision.
 
 .. list-table::
    :header-rows: 1
@@ -156,28 +156,28 @@ Clocks
      - band's port registers off its mean, at most (ps)
    * - base
      - SS
-     - 531.1 / 542.8 / 554.4
-     - 556.1
-     - 8.7
+     - 524.3 / 537.1 / 561.9
+     - 550.1
+     - 19.8
    * - base
      - FF
-     - 342.5 / 356.0 / 370.0
-     - 363.4
-     - 14.0
+     - 343.6 / 357.2 / 382.3
+     - 367.4
+     - 13.5
    * - narrow
      - SS
-     - 530.2 / 541.1 / 553.1
-     - 558.3
-     - 9.7
+     - 555.9 / 572.0 / 585.3
+     - 582.7
+     - 13.1
    * - narrow
      - FF
-     - 350.6 / 361.7 / 373.2
-     - 368.0
-     - 9.1
+     - 353.3 / 370.9 / 381.8
+     - 382.0
+     - 10.9
 
-The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 1.7 ps shorter at SS and 5.7 ps longer at FF than the base revision's.
+The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's clock must therefore reach the ``clk`` pin earlier than the registers that talk to the block by the mean insertion delay of the revision and corner, or the difference must come out of the chip's own share of each budget. Note that the narrow revision's insertion delay is 34.9 ps longer at SS and 13.7 ps longer at FF than the base revision's.
 
-The partitions' registers come about 13 to 17 ps (SS) and 6 to 7 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 1.4 ps (SS) ahead of the partitions' and 0.1 ps (FF) after it in the base revision, and 1.7 ps ahead and 4.1 ps after in the narrow one. Every partition copy of both revisions is within 10 ps of the band at both corners, the furthest 6.5 ps (base, SS, mode ``shift``).
+The partitions' registers come about 11 to 13 ps (SS) and 10 to 11 ps (FF) after the band's in these reports, because the flow aims the band ahead of them by the difference that sign-off's extraction was measured to add. On sign-off's netlists and parasitics, timed flat, the band's register mean lies 3.2 ps (SS) and 4.8 ps (FF) ahead of the partitions' in the base revision, and 1.1 ps after (SS) and 3.9 ps ahead (FF) in the narrow one. Every partition copy of both revisions is within 10 ps of the band at both corners, the furthest 7.7 ps (base, FF, mode ``shift``).
 
 ``axi_aclk`` is a clock output on the west edge at y = 286.764 um on M4. The block divides ``clk`` by two with a clock gate that passes every second rising edge, and forwards the gate's output to the pin, so ``axi_aclk`` runs at 525 MHz (1.904 ns) and is synchronous to ``clk``. The AXI4-Lite master must be clocked by ``axi_aclk`` as received at the pin, never by a copy of ``clk``, because every ``axi_`` port is timed against that pin. The master's own clock tree from the pin to its registers comes out of its 950 ps. ``axi_aclk`` stops while both resets are asserted and can lose one edge when they meet (Interface, section "Both resets"). In scan shift ``scan_en`` opens the divider's gate and ``axi_aclk`` follows ``clk``.
 
@@ -266,6 +266,8 @@ Every flop of the block is on one of eight scan chains. Chain ``k`` enters at ``
 
 Shift is timed at 100 MHz, and every flop runs on ``clk`` while shifting. The chains are inserted after the floorplan, and the RTL ties ``scan_out`` to 0, so a simulation of the chip's RTL sees no chain.
 
+In the base revision the hold budget of ``scan_out[4]`` in mode ``shift`` at FF is met by sign-off (+41.2 ps, the band's registers as reference of the port budgets) but missed by 1.1 ps when the block is timed flat, where the register nearest the mean arrival lies in a partition (``check-flat-timing`` of ``release-1.6``). Until that is repaired, the tester should sample ``scan_out[4]`` of the base revision with 1.1 ps more hold than the other outputs need.
+
 Delivered views
 ---------------
 
@@ -310,16 +312,16 @@ The runs below judge the layouts and the partition's views from which these file
      - run
      - result
    * - partition (both revisions)
-     - ``release-1.5-pg``
+     - ``release-1.6-pg``
      - SIGNOFF PASS, 28 groups
    * - top, base
-     - ``release-1.5-top-base``
+     - ``release-1.6-top-base``
      - SIGNOFF PASS, 29 groups
    * - top, narrow
-     - ``release-1.5-top-narrow``
+     - ``release-1.6-top-narrow``
      - SIGNOFF PASS, 29 groups
 
-These are the runs of release 1.5 (commit ``6a9d3ee``), the first with the repaired RTL. The files of earlier releases hold the RTL before that repair and must not be used.
+These are the runs of release 1.6 (commit ``ca143ab``). The files of releases 1.0 to 1.4 hold the RTL before the reset and matcher repair and must not be used; those of release 1.5 hold the repaired RTL in a partition over its utilization target.
 
 The DEFs and the GDS are copies of the files that these runs read, and the partition's abstract and timing views are those that the top's runs read. Each database is the one that its DEF was written from. The netlists, parasitics, constraints and the top's abstract are written by ``make handoff`` from the same final databases and were not themselves read by sign-off.
 

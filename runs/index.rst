@@ -659,6 +659,47 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 
      - :doc:`reset_repair`
 
+   * - ``release-1.6``
+     - ``make signoff`` in a clean checkout of ``ca143ab`` (partition hold repair in delay cells), empty build cache
+     - every level rebuilt, then the three runs below and the own checks, 182 minutes, no step repeated: all sign-off runs pass; SRAM power fails as listed, and flat hold of the base revision fails by 1.1 ps at ``scan_out[4]`` in mode ``shift`` at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`partition_utilization`
+   * - ``release-1.6-pg``
+     - partition, 85 x 247.68 um, part of ``release-1.6``
+     - whole sign-off run, ``-j 12``, 2,494 s: SIGNOFF PASS, 28 groups; 59.2% of the core
+     - +69.3 (sign-off)
+     - 0
+     - +6.8 ps
+     - none
+     - 0
+     - 8,120.7
+     - :doc:`partition_utilization`
+   * - ``release-1.6-top-base``
+     - top, 784 x 299 um, part of ``release-1.6``
+     - whole sign-off run, ``-j 4``, 7,765 s: SIGNOFF PASS, 29 groups
+     - +53.0 (sign-off)
+     - 0
+     - +8.5 ps
+     - none
+     - 0
+     - 7,233
+     - :doc:`partition_utilization`
+   * - ``release-1.6-top-narrow``
+     - top, 744 x 299 um, part of ``release-1.6``
+     - whole sign-off run, ``-j 4``, 7,867 s: SIGNOFF PASS, 29 groups
+     - +39.5 (sign-off)
+     - 0
+     - +4.3 ps
+     - none
+     - 0
+     - 7,206
+     - :doc:`partition_utilization`
+
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
-``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.5-pg``, ``release-1.5-top-base`` and ``release-1.5-top-narrow``, the last run of each level and outline.
+``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.6-pg``, ``release-1.6-top-base`` and ``release-1.6-top-narrow``, the last run of each level and outline.

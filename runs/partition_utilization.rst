@@ -74,3 +74,81 @@ Scan-chain traces
 -----------------
 
 With the timing views of ``pg-hold-cells`` the narrow top's placement drove the last partition's ``scan_out[1]`` across the band to the AXI reset synchronizer through 21 buffers, against 9 in the base revision. The scan-chain traces of the floorplan check and of the netlist check followed at most 16 buffers between two scan elements, and the floorplan check reported chain 1 broken and 726 flops on no chain. Both now follow up to 32 (commit ``f3e8add``). On the layouts of ``pg-hold-cells-2`` that path has 13 buffers after placement. Each trace was run on a copy with that net cut at its first buffer: the floorplan check on the narrow top's placed DEF gave ``FAIL chain 1 does not reach scan_out[1] after 0 flops``, and the netlist check on the narrow top's routed netlist ``FAIL xbs_top: chain 1 stops at net _006938_ after 13664 flops``, while both pass on the uncut files.
+
+Sign-off
+--------
+
+``release-1.6`` is ``make signoff`` in a clean clone of commit ``ca143ab`` with an empty build cache, from 04:10:52 to 07:13 (182 minutes). The first part (partition, views, the top's netlist, both top layouts beside the partition's run) took about 50 minutes, the two top runs side by side 7,765 s (base) and 7,867 s (narrow), and the own checks the rest. The final DEFs equal those of ``pg-hold-cells-2`` in the development build by SHA-256. The command's verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbs_port_group-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS xbs_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   make signoff: 182 minutes
+   sign-off steps that failed:
+     make signoff-checks
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5, base
+     - release 1.5, narrow
+     - release 1.6, base
+     - release 1.6, narrow
+   * - partition utilization, routed cells
+     - 60.3%, 45,007
+     - the same partition
+     - 59.2%, 43,309
+     - the same partition
+   * - setup at SS, sign-off
+     - +47.2 ps
+     - +41.6 ps
+     - +53.0 ps
+     - +39.5 ps
+   * - hold at FF, sign-off
+     - +3.9 ps
+     - +2.3 ps
+     - +8.5 ps
+     - +4.3 ps
+   * - partition setup and hold
+     - +83.9 ps, +5.9 ps
+     - the same partition
+     - +69.3 ps, +6.8 ps
+     - the same partition
+   * - flat setup at SS, hold at FF (``func``, ``shift``)
+     - +47.7 ps; +2.3 ps, +2.3 ps
+     - +38.5 ps; +2.1 ps, +2.1 ps
+     - +49.8 ps; +7.1 ps, -1.1 ps
+     - +40.6 ps; +6.4 ps, +6.4 ps
+   * - power at TT, workload (partition)
+     - 472.6 mW (56.5 mW)
+     - 472.2 mW
+     - 459.3 mW (54.9 mW)
+     - 459.0 mW
+   * - static drop summed, VDD and VSS
+     - 2.26%, 2.67%
+     - 2.27%, 2.67%
+     - 2.25%, 2.71%
+     - 2.25%, 2.76%
+   * - top cells at synthesis, routed
+     - 38,727, 58,443
+     - 58,277 routed
+     - 38,592, 58,813
+     - 58,123 routed
+   * - mutants of the top, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+The whole run now carries the bench of ``2f5552c``: coverage 100% of lines and 98.61% of branches at the top, 100% and 99.39% in the partition, and mutants 30 of 30 and 20 of 20 in the partition. Mutant 104 survives at the top, as before.
+
+The own checks that failed were ``check-sram-power``, as listed in ``sram-power`` (2.769 mW per 128x64 and 2.867 mW per 64x64 against the floor of 2.955 mW), and ``check-flat-timing`` of the base revision:
+
+.. code-block:: text
+
+   FAIL hold shift FF: worst slack -1.1 ps, total -1.1 ps, 1 failing endpoints (propagated clocks)
+
+The path runs from ``u_axi_slave.rdata[19]``, the last band flop of chain 4, through its port buffer to ``scan_out[4]``, whose hold budget in mode ``shift`` is 0 ps outside at the register nearest the mean clock arrival. Timed flat, the port helper picks a staging flop of ``u_pg4`` for that register; its clock arrives at 399.2 ps (late), against 338.1 ps at the band flop, and the data reaches the port at 391.0 ps, 1.1 ps before the required 392.0 ps. Sign-off times the top with the partition's views, picks the band register ``u_matcher.g_section[3].bits[146]`` as reference, and gives the same path +41.2 ps. In ``release-1.5`` the flat check's worst hold in mode ``shift`` was +2.3 ps, on a path from a partition into the resolver. Every other own check passed: flat setup and the clock offsets of every copy within 7.7 ps in both revisions, the floorplan check (59.2%), the flow's last reports, the kept-edge check (9,672 pins), the X check, the scan shift of both levels in both revisions, the SLVT share and the summed static drop.

@@ -107,7 +107,7 @@ Sign-off
    sign-off steps that failed:
      make signoff-checks
 
-The own checks that failed were ``check-sram-power``, as listed in ``sram-power``, and ``check-floorplan`` on the partition's utilization, ``FAIL utilization 60.3% above 60.0%``, which commit ``6a9d3ee`` did not list. The utilization is now listed as ``partition-utilization`` (commit ``d9ad5b6``). Every other own check passed: flat setup +47.7 ps (base) and +38.5 ps (narrow), flat hold +2.3 ps and +2.1 ps, every partition copy within 6.5 ps of the band, the static drop summed to 2.26% and 2.67% (base) and 2.27% and 2.67% (narrow), 9,672 kept pins, and eight chains through 13,661 partition flops and 115,096 flops of the top.
+The own checks that failed were ``check-sram-power``, as listed in ``sram-power``, and ``check-floorplan`` on the partition's utilization, ``FAIL utilization 60.3% above 60.0%``, which commit ``6a9d3ee`` did not list. It was then listed as ``partition-utilization`` (commit ``d9ad5b6``) until release 1.6 brought the partition to 59.2% (record *Partition utilization after the repair*). Every other own check passed: flat setup +47.7 ps (base) and +38.5 ps (narrow), flat hold +2.3 ps and +2.1 ps, every partition copy within 6.5 ps of the band, the static drop summed to 2.26% and 2.67% (base) and 2.27% and 2.67% (narrow), 9,672 kept pins, and eight chains through 13,661 partition flops and 115,096 flops of the top.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,5 @@ The bench checks of the surviving mutants came after ``release-1.5``. Since they
      - passes: 30 of 30 and 19 of 20, survivor 104
 
 Mutant 13 outlived the first check of commit ``b9b182a``, which was seen to fail on a copy in which the response was raised along with the state. Sign-off mutates the state alone, so the interface goes to BUSY without a handshake and replays the last command once the readies come back. The writes offered as one-cycle core resets take the readies down, added in ``2f5552c``, show that replay as a response to a write that was never taken. The gate-level run of the narrow top and the bench and coverage of the top were not repeated on ``2f5552c``, whose only change to ``ce152f0`` is that check. ``make bench`` passes every run at the last commit, also from all ones and random starts for ``test=core_reset``.
+
+The whole run ``release-1.6`` (commit ``ca143ab``) carries this bench at both levels, with the same coverage and mutant figures (record *Partition utilization after the repair*).

@@ -354,3 +354,8 @@ Release 1.5
 -----------
 
 ``release-1.5`` signed off the repaired RTL in both revisions (commit ``6a9d3ee``, 184 minutes, SIGNOFF PASS at the partition and at both tops). Its verdict lines, figures and step times are in the record *Reset and matcher repair*, section "Sign-off".
+
+Release 1.6
+-----------
+
+``release-1.6`` signed off the partition with its hold repair in delay cells and both top layouts on its views (commit ``ca143ab``, 182 minutes, SIGNOFF PASS at the partition and at both tops; the own flat timing check fails by 1.1 ps at ``scan_out[4]`` in mode ``shift``). Its verdict lines, figures and step times are in the record *Partition utilization after the repair*, section "Sign-off".
