@@ -8,12 +8,16 @@ load_scenes 9_detail_route
 # partitions' outputs into the band lost up to 20 ps of hold at the fast
 # corner between global route and the routed wires. The partitions' input
 # pins on the nets wired straight from a port are set aside, since repair
-# cannot buffer those nets and would stop at them.
+# cannot buffer those nets and would stop at them. The outputs that the
+# band drives are held with limited reconvergence credit, so that they
+# also meet hold against a partition's register as reference.
 extract_routes $platform/rcx_patterns.rules
 report_scenes 10_route_repair_before
 set aside [straight_inputs]
 set_hold_aside $aside
+set credited [limit_port_credit $port_crpr_credit]
 repair_routed_hold $hold_margin_routed $platform/rcx_patterns.rules
+restore_port_credit $credited
 restore_hold $aside
 
 set markers [mend_routes]

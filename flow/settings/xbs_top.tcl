@@ -133,6 +133,11 @@ set setup_margin_tree 10
 set setup_margin_route 5
 set hold_margin_placed 10
 set hold_margin_routed 15
+# reconvergence credit that the routed hold repair leaves the band's outputs
+# (limit_port_credit): the flat check's reference register, a partition's,
+# shares only the trunk with them, for 15.1 ps of credit at FF in the base
+# outline, where the flow's reference gave scan_out[4] 41.6 ps
+set port_crpr_credit 10
 set hold_buffer_percent 30
 
 # routing and fill
