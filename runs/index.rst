@@ -699,6 +699,16 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 0
      - 7,206
      - :doc:`partition_utilization`
+   * - ``top-port-credit``
+     - both tops on the partition of ``release-1.6``, the routed hold repair holding the band's outputs with at most 10 ps of reconvergence credit (commit ``866ccb3``); sign-off's ``parasitics`` and ``slack`` groups alone, then ``check-flat-timing``
+     - flow to final in both revisions, 58,866 (base) and 58,183 (narrow) cells; sign-off slack +53.0 and +39.5 ps, hold +8.5 and +4.4 ps; flat hold +8.0 ps (base, both modes; worst output +14.2 ps, was -1.1 ps) and +6.4 ps (narrow)
+     - +53.0 (sign-off)
+     - 0
+     - +8.5 ps
+     - none
+     - 0
+     - 7,237
+     - :doc:`partition_utilization`
 
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 

@@ -152,3 +152,70 @@ The own checks that failed were ``check-sram-power``, as listed in ``sram-power`
    FAIL hold shift FF: worst slack -1.1 ps, total -1.1 ps, 1 failing endpoints (propagated clocks)
 
 The path runs from ``u_axi_slave.rdata[19]``, the last band flop of chain 4, through its port buffer to ``scan_out[4]``, whose hold budget in mode ``shift`` is 0 ps outside at the register nearest the mean clock arrival. Timed flat, the port helper picks a staging flop of ``u_pg4`` for that register; its clock arrives at 399.2 ps (late), against 338.1 ps at the band flop, and the data reaches the port at 391.0 ps, 1.1 ps before the required 392.0 ps. Sign-off times the top with the partition's views, picks the band register ``u_matcher.g_section[3].bits[146]`` as reference, and gives the same path +41.2 ps. In ``release-1.5`` the flat check's worst hold in mode ``shift`` was +2.3 ps, on a path from a partition into the resolver. Every other own check passed: flat setup and the clock offsets of every copy within 7.7 ps in both revisions, the floorplan check (59.2%), the flow's last reports, the kept-edge check (9,672 pins), the X check, the scan shift of both levels in both revisions, the SLVT share and the summed static drop.
+
+Output hold against the flat reference
+--------------------------------------
+
+Each port budget counts from the register whose clock arrival lies nearest the mean of all registers. Three timings of the base top of ``release-1.6`` take three different registers for it, read with the same SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - reference register
+     - reconvergence credit
+     - hold of ``scan_out[4]``, ``shift``, FF
+   * - the flow's last stage, the partition's views, 5% derates
+     - ``u_matcher.g_pointer[3].accept_index[0]``
+     - 41.6 ps
+     - +33.2 ps
+   * - sign-off (``release-1.6-top-base``), the partition's views
+     - ``u_matcher.g_section[3].bits[146]``
+     - 0.0 ps
+     - +41.2 ps
+   * - ``check-flat-timing``, eight partition copies, 5% derates
+     - a staging flop of ``u_pg4``
+     - 15.1 ps
+     - -1.1 ps
+
+With the views, only the band's 5,808 registers count, and the flow's reference shares the tree with ``u_axi_slave.rdata[19]`` down to the leaf buffer ``clkbuf_leaf_10_clk`` (288.6 ps early), so that reconvergence removes most of the derates' spread from the hold check. Timed flat, the eight partitions' 109,384 registers set the mean, and the reference is a partition's flop, which shares only the trunk (to ``clkbuf_3_0_0_clk``) with any band register. Every output that the band drives then loses the difference: in mode ``shift`` the flat check gave the west outputs 2.8 to 4.7 ps besides ``scan_out[4]``. Sign-off's report of this path, repeated in a session of its own on the run's database and parasitics, gives the reference register's clock path the same delays as the shared part of the launch path and no reconvergence term, so that no derate spread enters this output's hold there, while its register-to-register paths carry both.
+
+The routed hold repair of the top now holds each output that the band drives, timed against ``clk``, with at most 10 ps of reconvergence credit (``port_crpr_credit``, commit ``866ccb3``): while it repairs, the credit beyond that is taken off the output's minimum delay, in both modes, and the budgets are put back before the stage reports. Of the 1,401 such port and mode pairs, that view gave the base revision's west outputs 1.6 ps (``scan_out[4]``) and up, and the narrow revision's AXI and crossbar select outputs 9.3 ps and up; the repair padded those under the routed margin of 15 ps.
+
+Trial ``top-port-credit`` laid out both revisions again on the partition of ``release-1.6`` and timed them with sign-off's ``parasitics`` and ``slack`` groups alone (folders ``build/trial/top-base`` and ``build/trial/top-narrow``), then with ``check-flat-timing`` on those netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6, base
+     - trial, base
+     - release 1.6, narrow
+     - trial, narrow
+   * - routed top cells
+     - 58,813
+     - 58,866
+     - 58,123
+     - 58,183
+   * - sign-off setup at SS, hold at FF
+     - +53.0 ps, +8.5 ps
+     - +53.0 ps, +8.5 ps
+     - +39.5 ps, +4.3 ps
+     - +39.5 ps, +4.4 ps
+   * - flat setup at SS
+     - +49.8 ps
+     - +48.5 ps
+     - +40.6 ps
+     - +41.0 ps
+   * - flat hold at FF, ``func`` and ``shift``
+     - +7.1 ps, -1.1 ps
+     - +8.0 ps, +8.0 ps
+     - +6.4 ps, +6.4 ps
+     - +6.4 ps, +6.4 ps
+   * - flat hold of the outputs, ``shift``, FF
+     - -1.1 ps (``scan_out[4]``)
+     - +14.2 ps (``axi_bvalid``)
+     - 
+     - 
+
+The worst flat hold of the base revision is now inside the partitions (the scan input of ``g_port[2].u_port.u_voq.g_seq[57].count_q[0]``, +8.0 ps in all eight copies), and that of the narrow revision the resolver's inputs from the partitions, as before. The flow's final reports of both revisions keep +15.0 ps of hold at FF.
