@@ -127,24 +127,24 @@ The grid assumes bumps 50 um apart for each rail, each a 16 um pad over every se
      - 1.82%
      - 2.21%
      - 2.4%
-     - ``release-1.6-top-base``
+     - ``release-1.7-top-base``
    * - top, narrow
      - 1.82%
      - 2.26%
      - 2.4%
-     - ``release-1.6-top-narrow``
+     - ``release-1.7-top-narrow``
    * - partition
      - 0.43%
      - 0.50%
      - 0.6%
-     - ``release-1.6-pg``
+     - ``release-1.7-pg``
 
-The top and a partition add up to 2.25% (VDD) and 2.71% (VSS) in the base revision and 2.25% and 2.76% in the narrow one, against 3%. Each partition draws 54.9 mW at TT on the sustained workload (``release-1.6-pg``), about 459 mW for the block with the top's own cells, SRAM power estimated as described under Estimates.
+The top and a partition add up to 2.25% (VDD) and 2.71% (VSS) in the base revision and 2.25% and 2.76% in the narrow one, against 3%. Each partition draws 54.9 mW at TT on the sustained workload (``release-1.7-pg``), about 459 mW for the block with the top's own cells, SRAM power estimated as described under Estimates.
 
 Clocks
 ------
 
-``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of run ``release-1.6`` in each revision.
+``clk`` is the only clock input, on the west edge at y = 287.724 um on M4. Its tree runs east along the band, and each partition takes ``clk`` on its north edge. The partitions' registers are balanced to the band's registers after the tree. The insertion delay below runs from the ``clk`` pin to the clock pins of the top's registers, as the midpoint of early and late arrival with the 5% derates, in mode ``func``. It comes from the final flow reports of run ``release-1.7`` in each revision.
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +266,6 @@ Every flop of the block is on one of eight scan chains. Chain ``k`` enters at ``
 
 Shift is timed at 100 MHz, and every flop runs on ``clk`` while shifting. The chains are inserted after the floorplan, and the RTL ties ``scan_out`` to 0, so a simulation of the chip's RTL sees no chain.
 
-In the base revision the hold budget of ``scan_out[4]`` in mode ``shift`` at FF is met by sign-off (+41.2 ps, the band's registers as reference of the port budgets) but missed by 1.1 ps when the block is timed flat, where the register nearest the mean arrival lies in a partition (``check-flat-timing`` of ``release-1.6``). Until that is repaired, the tester should sample ``scan_out[4]`` of the base revision with 1.1 ps more hold than the other outputs need.
-
 Delivered views
 ---------------
 
@@ -312,16 +310,16 @@ The runs below judge the layouts and the partition's views from which these file
      - run
      - result
    * - partition (both revisions)
-     - ``release-1.6-pg``
+     - ``release-1.7-pg``
      - SIGNOFF PASS, 28 groups
    * - top, base
-     - ``release-1.6-top-base``
+     - ``release-1.7-top-base``
      - SIGNOFF PASS, 29 groups
    * - top, narrow
-     - ``release-1.6-top-narrow``
+     - ``release-1.7-top-narrow``
      - SIGNOFF PASS, 29 groups
 
-These are the runs of release 1.6 (commit ``ca143ab``). The files of releases 1.0 to 1.4 hold the RTL before the reset and matcher repair and must not be used; those of release 1.5 hold the repaired RTL in a partition over its utilization target.
+These are the runs of release 1.7 (commit ``866ccb3``). The files of releases 1.0 to 1.4 hold the RTL before the reset and matcher repair and must not be used; those of release 1.5 hold the repaired RTL in a partition over its utilization target, and those of release 1.6 a base revision whose ``scan_out[4]`` misses hold by 1.1 ps when timed flat.
 
 The DEFs and the GDS are copies of the files that these runs read, and the partition's abstract and timing views are those that the top's runs read. Each database is the one that its DEF was written from. The netlists, parasitics, constraints and the top's abstract are written by ``make handoff`` from the same final databases and were not themselves read by sign-off.
 

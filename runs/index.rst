@@ -710,6 +710,47 @@ One row per run that decided something. Slacks are at the slow corner (SS, 0.63 
      - 7,237
      - :doc:`partition_utilization`
 
+   * - ``release-1.7``
+     - ``make signoff`` in a clean checkout of ``866ccb3`` (the band's outputs held with at most 10 ps of reconvergence credit), empty build cache
+     - every level rebuilt, then the three runs below and the own checks, 199 minutes, no step repeated: all sign-off runs pass; every own check passes but SRAM power, as listed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`partition_utilization`
+   * - ``release-1.7-pg``
+     - partition, 85 x 247.68 um, part of ``release-1.7``
+     - whole sign-off run, ``-j 12``, 2,542 s: SIGNOFF PASS, 28 groups; 59.2% of the core
+     - +69.3 (sign-off)
+     - 0
+     - +6.8 ps
+     - none
+     - 0
+     - 8,120.7
+     - :doc:`partition_utilization`
+   * - ``release-1.7-top-base``
+     - top, 784 x 299 um, part of ``release-1.7``
+     - whole sign-off run, ``-j 4``, 8,859 s: SIGNOFF PASS, 29 groups
+     - +53.0 (sign-off)
+     - 0
+     - +8.5 ps
+     - none
+     - 0
+     - 7,237
+     - :doc:`partition_utilization`
+   * - ``release-1.7-top-narrow``
+     - top, 744 x 299 um, part of ``release-1.7``
+     - whole sign-off run, ``-j 4``, 8,759 s: SIGNOFF PASS, 29 groups
+     - +39.5 (sign-off)
+     - 0
+     - +4.4 ps
+     - none
+     - 0
+     - 7,210
+     - :doc:`partition_utilization`
+
 The run ``own-checks`` held each of the project's own checks to broken and missing inputs and found two that passed a bad input, since fixed (:doc:`own_checks`). It judged the checks rather than a layout, so it has no row above.
 
-``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.6-pg``, ``release-1.6-top-base`` and ``release-1.6-top-narrow``, the last run of each level and outline.
+``runs/signoff.csv`` is written by the sign-off command itself with ``--record``. It holds the figures of ``release-1.7-pg``, ``release-1.7-top-base`` and ``release-1.7-top-narrow``, the last run of each level and outline.

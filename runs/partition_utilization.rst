@@ -219,3 +219,60 @@ Trial ``top-port-credit`` laid out both revisions again on the partition of ``re
      - 
 
 The worst flat hold of the base revision is now inside the partitions (the scan input of ``g_port[2].u_port.u_voq.g_seq[57].count_q[0]``, +8.0 ps in all eight copies), and that of the narrow revision the resolver's inputs from the partitions, as before. The flow's final reports of both revisions keep +15.0 ps of hold at FF.
+
+Sign-off of release 1.7
+-----------------------
+
+``release-1.7`` is ``make signoff`` in a clean clone of commit ``866ccb3`` with an empty build cache, from 09:09:14 to 12:28:54 (199 minutes). The first part (partition, views, the top's netlist, both top layouts beside the partition's run) took about 46 minutes, the two top runs side by side 8,859 s (base) and 8,759 s (narrow), and the own checks the rest. The final DEFs of both tops equal those of ``top-port-credit`` by SHA-256, and the partition's that of ``release-1.6``. The command's verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbs_port_group-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS xbs_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6, base
+     - release 1.6, narrow
+     - release 1.7, base
+     - release 1.7, narrow
+   * - setup at SS, hold at FF, sign-off
+     - +53.0 ps, +8.5 ps
+     - +39.5 ps, +4.3 ps
+     - +53.0 ps, +8.5 ps
+     - +39.5 ps, +4.4 ps
+   * - output hold at FF, sign-off, ``shift``
+     - +41.2 ps (``scan_out[4]``)
+     - not read
+     - +54.1 ps (``egr_seq[161]``)
+     - +61.4 ps (``xbar_sel_port[155]``)
+   * - flat setup at SS; hold at FF (``func``, ``shift``)
+     - +49.8 ps; +7.1 ps, -1.1 ps
+     - +40.6 ps; +6.4 ps, +6.4 ps
+     - +48.5 ps; +8.0 ps, +8.0 ps
+     - +41.0 ps; +6.4 ps, +6.4 ps
+   * - power at TT, workload
+     - 459.3 mW
+     - 459.0 mW
+     - 459.3 mW
+     - 459.0 mW
+   * - static drop summed, VDD and VSS
+     - 2.25%, 2.71%
+     - 2.25%, 2.76%
+     - 2.25%, 2.71%
+     - 2.25%, 2.76%
+   * - top cells routed, SLVT share
+     - 58,813, 4.13%
+     - 58,123, 0.74%
+     - 58,866, 4.12%
+     - 58,183, 0.74%
+   * - stock DRC markers, not judged
+     - 221,859
+     - 210,378
+     - 221,861
+     - 210,382
+
+The partition's run repeats ``release-1.6-pg`` (setup +69.3 ps, hold +6.8 ps, 54.9 mW, 43,309 cells, 59.2%), and the bench, coverage and mutants are those of release 1.6 at both levels: 100% of lines and 98.61% of branches at the top, mutants 30 of 30 and 19 of 20 with survivor 104; 100% and 99.39%, 30 of 30 and 20 of 20 in the partition. Every own check passed but ``check-sram-power``, as listed in ``sram-power``: the floorplan check (59.2%), the flow's last reports, the kept-edge check (9,672 pins), the X check, the scan shift of both levels in both revisions, flat timing in both revisions, the SLVT share and the summed static drop.

@@ -15,7 +15,7 @@ xbs_port_group-base,timed_endpoints,73929
 xbs_port_group-base,wire_length_um,453272
 xbs_top-base,bench_cells_per_slot,32
 xbs_top-base,bench_cycles,2509
-xbs_top-base,cell_area_um2,7232.77
+xbs_top-base,cell_area_um2,7237.22
 xbs_top-base,core_area_um2,231987
 xbs_top-base,die_area_um2,234416
 xbs_top-base,excepted_endpoints,24
@@ -27,19 +27,19 @@ xbs_top-base,power_mw,459.307
 xbs_top-base,setup_slack_ns,0.052973
 xbs_top-base,synth_cells,38592
 xbs_top-base,timed_endpoints,49656
-xbs_top-base,wire_length_um,1.11978e+06
+xbs_top-base,wire_length_um,1.11982e+06
 xbs_top-narrow,bench_cells_per_slot,32
 xbs_top-narrow,bench_cycles,2509
-xbs_top-narrow,cell_area_um2,7205.57
+xbs_top-narrow,cell_area_um2,7209.77
 xbs_top-narrow,core_area_um2,220114
 xbs_top-narrow,die_area_um2,222456
 xbs_top-narrow,excepted_endpoints,24
 xbs_top-narrow,exceptions,5
-xbs_top-narrow,hold_slack_ns,0.004326
+xbs_top-narrow,hold_slack_ns,0.00436
 xbs_top-narrow,max_delays_ns,0.952
 xbs_top-narrow,period_ns,0.952
-xbs_top-narrow,power_mw,458.977
-xbs_top-narrow,setup_slack_ns,0.039493
+xbs_top-narrow,power_mw,458.979
+xbs_top-narrow,setup_slack_ns,0.039495
 xbs_top-narrow,synth_cells,38592
 xbs_top-narrow,timed_endpoints,49656
-xbs_top-narrow,wire_length_um,1.10906e+06
+xbs_top-narrow,wire_length_um,1.10914e+06
